@@ -1,0 +1,261 @@
+Urbino-FPU implementation plan
+==============================
+
+Urbino-FPU is the binary floating-point unit of one core of an eight-core
+processor. It executes binary64 and binary32 arithmetic at 900 MHz, keeps the
+floating-point registers of the core's two threads in six two-port SRAM macros,
+holds every result until the core completes or flushes it, and checks every
+arithmetic result with modulo-15 residues. We harden it flat on ASAP7 as one
+level, ``urbino_fpu``, and the chip places eight copies of it. What the unit does
+at its ports is specified in the interface note (``interface.rst``); this note
+covers how it is built, and derives its sizes and margins.
+
+Clocks, modes and reset
+-----------------------
+
+There is one clock, ``clk``, which enters at the middle of the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - SDC
+     - Period
+     - ``scan_en``
+   * - functional
+     - ``constraints/urbino_fpu.func.sdc``
+     - 1.111 ns (900 MHz)
+     - 0 by case analysis
+   * - scan shift
+     - ``constraints/urbino_fpu.shift.sdc``
+     - 10 ns (100 MHz)
+     - 1 by case analysis
+
+Uncertainty is 35 ps for setup and 10 ps for hold in both modes. Setup is
+closed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% derates on cells and
+nets, early and late. The register-file macros have only a typical timing view,
+so they are derated by 10%, and every figure that rests on their timing is an
+estimate.
+
+``rst_n`` is synchronous and active low. The core drives it from a register, so
+the block needs no reset synchronizer, and every flop can be an ASAP7 scan flop,
+none of which has an asynchronous reset. ``issue_ready`` is ANDed with ``rst_n``
+at the port, and the load, completion and flush inputs are qualified with it, so
+no transfer is accepted in a reset cycle. We budget 300 ps of input delay for
+``rst_n``, which leaves about 700 ps for the AND and the output delay of 500 ps
+is then met from the register side alone.
+
+Pipeline
+--------
+
+Every FMA-class operation has the same latency of 8 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Work
+   * - 0
+     - The issue word arrives 500 ps into the cycle. Its source fields drive the
+       read address pins of the six macros directly, and the word is registered.
+   * - 1
+     - Macro data out, live-value bank select, forwarding select from the hold
+       queue, the result register, the load register and the bank-1 write
+       registers. Operand registers.
+   * - 2
+     - Unpack and classify, exponent difference and shift amount, Booth recoding,
+       operand residues. Divides are normalized here and enter the engine.
+   * - 3
+     - Partial products and the first tree levels. Addend alignment over 161 bits
+       with the residue of the shifted-out field in parallel.
+   * - 4
+     - Tree to two rows, 3:2 merge with the aligned addend.
+   * - 5
+     - Carry-propagate add, imprecise leading-zero anticipation, sticky. The
+       dominant-addend bypass selects here.
+   * - 6
+     - Normalization shift and one-bit correction.
+   * - 7
+     - Rounding, exponent adjust, special results, flags, formatting. The result
+       register is loaded at the end of the cycle.
+   * - 8
+     - Result on the east ports. Residue of the result computed.
+   * - 9
+     - Residue compared with the prediction.
+   * - 10
+     - ``residue_error`` on the east ports.
+
+Stage boundaries inside cycles 2 to 7 follow the datapath's timing, and the
+latency is never exceeded. A dependent operation issued 7 cycles after its
+producer takes its operand from the result register in its own cycle 1. One
+issued later takes it from the producer's hold-queue slot, and after completion
+from the register file.
+
+Cycle 0 timing
+~~~~~~~~~~~~~~
+
+The read address leaves the pins at 500 ps and must meet the macros' 50 ps
+address setup, with 35 ps of uncertainty, so about 525 ps remain for the input
+buffer and the wire from the west pins to the macro pins. The macros sit on the
+west edge beside the issue pins for that reason. The load port writes bank 0
+straight from its pins in the same way, 610 ps into the cycle, which leaves about
+410 ps for the wire.
+
+Hold queue
+----------
+
+Every operation is allocated a hold-queue slot when it is issued. The slot is
+filled in the cycle after its result leaves on the bus, is freed by the
+completion or flush that retires it, and forwards its result to dependent
+operations meanwhile. Slots are freed in any order, because completions and
+flushes act on one thread while the other thread's operations stay, so the queue
+keeps an age order of its slots.
+
+``issue_ready`` is registered, so the decision for cycle c is made at the end of
+cycle c-1. At that edge a slot is taken by every result that waits for
+completion, by every operation between issue and its result, and by the
+operation that may issue in cycle c.
+
+* FMA-class operations issued in cycles c-8 to c-1 have no result yet, which is 8
+  slots. The operation issued in c-9 has its result on the bus in c-1 and counts
+  as waiting.
+* At most two divides are outstanding. A divide within its first 8 cycles is
+  already among the 8 above, and older ones add at most 2.
+* The operation of cycle c needs one more.
+
+So ``HOLD_SLOTS`` = ``HOLD_ENTRIES`` + 8 + 2 + 1 = ``HOLD_ENTRIES`` + 11, and
+issue at one operation per cycle is never refused while at most
+``HOLD_ENTRIES`` results wait. ``HOLD_ENTRIES`` is 16, which gives 27 slots. A
+completion frees its slot at the end of its cycle and is counted into the next
+cycle's ready.
+
+A completing result moves into a bank-1 write register and is written to the
+macros one cycle later. A read whose address is captured on that write edge sees
+the old word, and the next completion has already replaced the write register
+by the time it selects its operand, so a second write register holds the
+completion of two cycles back. Both are forwarding sources. The load register
+does the same for bank 0, which is written straight from the pins.
+
+Divide and square root
+----------------------
+
+The engine is radix 4 and produces one quotient digit a cycle. It holds one
+operation, and a one-entry wait register holds a second, so that a registered
+``issue_ready`` never has to refuse a divide by its opcode. Divides are counted
+from the handshake, and ready falls while two are outstanding. A binary64 divide
+or square root needs 56 quotient bits (53, one for the normalization of the
+quotient, a guard bit and a round bit), which is 28 iterations. With three cycles
+before the first iteration and three after the last for the remainder sign,
+quotient correction and rounding, the result is on the bus 34 cycles after issue
+with the engine idle, inside the 36 that the core allows. Binary32 needs 14
+iterations and takes 20 cycles.
+
+The result cycle D of a divide is known when it enters the engine. Control
+loads a low ``issue_ready`` at the end of cycle D-9, so no FMA-class operation
+issues in D-8 and the bus is free in D.
+
+Residue checker
+---------------
+
+Residues are taken modulo 15 of the significands, with 0000 and 1111 both
+meaning zero. Because 2^4 is 1 modulo 15, a residue is the sum of the field's
+4-bit digits, and a shift by k multiplies it by 2^(k mod 4). The prediction is
+built alongside the datapath:
+
+* operand residues of a, b and c in cycle 2,
+* the product residue as their product, with an injection offset added after the
+  multiplication, because an operand residue of 0 would cancel an offset added
+  before it,
+* the alignment correction, which removes the residue of the addend bits shifted
+  out below the 161-bit field, computed in parallel with the tree,
+* the sign correction for an effective subtraction whose sum is negative: the
+  complemented 161-bit field x has residue 1 - x, because 2^161 is 2 modulo 15,
+* the dominant-addend bypass, where the prediction comes from the addend alone
+  and the product only sets the sticky bit,
+* the normalization shift,
+* the rounding increment and the bits dropped in rounding.
+
+The residue of the result register is computed in cycle 8 and compared in cycle
+9, so every error is reported in cycle 10, two cycles after its result. Divide
+and square root check quotient times divisor plus remainder against the
+dividend, and root squared plus remainder against the radicand, in the engine,
+and deliver the outcome with the result, so their errors are reported at the same
+distance and never meet an FMA error on ``residue_error``.
+
+The injection mask has one bit for each correction point. Its rules, and which
+operations are checked, are part of the interface.
+
+Clock gating
+------------
+
+The data fields of every pipeline stage, of each hold-queue slot, of the write
+registers and of the divide engine are clocked through ``clock_gate``, a wrapper
+of the ASAP7 integrated clock gate, enabled by the valid bit of the operation
+entering the group or by the fill of a slot. Valid bits, tags, slot state,
+counters, ``result_valid`` and ``residue_error`` stay on the free-running clock,
+so reset, completion and flush always reach them. The test enable is
+``scan_en``. The configuration bit ``gate_en`` holds every gate open when it is
+0, which is its reset value.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.5 times as wide as it is tall, which fits the
+core's slot between the issue unit on the west and the completion and store
+logic on the east. Data flows west to east. The core is sized at the first full
+synthesis for a starting utilization of 46%, and is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Region
+     - Contents
+   * - Register file, west
+     - Two macro columns. Bank 0 stands on the west core edge with its pins
+       facing east, and bank 1 about 20 um further east with its pins facing
+       west, so both face one channel, which holds the load register, the
+       live-value bits and the bank-1 write registers. Rows from north to south
+       hold copies C, A and B.
+   * - Operand stage
+     - Hold queue, forwarding select, operand registers, control next to the issue
+       pins.
+   * - Multiply and align
+     - Multiplier in the south two thirds, aligner and shifted-out residue in the
+       north third, both running east into the adder.
+   * - Add
+     - Adder and leading-zero anticipation, where the tree and the aligner meet.
+   * - Round and result, east
+     - Normalizer, rounder, result register beside the result pins, residue
+       comparison beside the residue pins.
+   * - Divide
+     - South band from the multiplier to the east edge.
+
+Pins: issue, load, ``rst_n`` and scan inputs on the west edge; result, residue
+error, completion, flush and scan outputs on the east edge; ``clk`` at the
+middle of the north edge. Signals route on M1 to M7, over the macros on M5 to M7.
+M8 and M9 carry the core's power, and the block's supply pins are on M9.
+
+Power
+-----
+
+The grid has the stock M1 rails, M5 and M6 straps, and M8 and M9 straps fed from
+the block's M9 supply pins. Static drop is held to 3% of the supply on each rail,
+with 1.5 mW counted for each macro (an estimate, since the macro model has no
+power data of its own).
+
+Implementation choices
+----------------------
+
+* LVT is the base Vt and gives the flops and clock buffers. SLVT is used only
+  where repair needs it, at most 25% of cells, counted by ``flow/slvt_share.py``
+  after each stage.
+* Flops are mapped to ``DFFHQN`` in synthesis and swapped to ``SDFH`` after the
+  floorplan. ``SDFH`` has only a QN output, so the chains invert. The flops are
+  stitched by location into 8 chains from ``scan_in`` on the west to ``scan_out``
+  on the east after global placement.
+* One clock tree from the north mid-edge. The macros' clock pins hang on the
+  register tree, and port registers stay within 30 ps of the mean arrival.
+* ``HOLD_ENTRIES`` is the sizing parameter, 16 planned, with 8 to 24 accepted
+  after the first synthesis to come nearest 50,000 placed cells.
