@@ -367,10 +367,17 @@ open.
   0x7FFFFFFFFFFFFFFF, a negative value out of range returns
   0x8000000000000000, and both raise invalid alone. Otherwise inexact is raised
   when the value was not an integer.
-* ``FCVTIF`` raises inexact when rounding was needed. It cannot overflow.
+* ``FCVTIF`` raises inexact when rounding was needed, cannot overflow, and turns
+  0 into +0 in every mode.
+* An operation reads only the operands that it uses: ``FADD``, ``FSUB``, ``FMUL``,
+  ``FDIV`` and compares read a and b, ``FSQRT``, ``FCVTF``, ``FCVTIF`` and
+  ``FCVTFI`` read a alone. ``FCVTIF`` reads all 64 bits of a in both formats, and
+  ``FCVTF`` to binary64 reads a as binary32. An operand that is not read is never
+  a NaN source and does not decide whether the operation is checked.
 * ``FDIV`` raises division by zero for a finite nonzero dividend and a zero
   divisor. ``FSQRT`` of -0 is -0, and of any other negative number the default
-  NaN with invalid.
+  NaN with invalid. The NaN rule comes first, so the square root of a negative
+  quiet NaN is that NaN.
 
 Timing of operations
 --------------------

@@ -259,3 +259,26 @@ Implementation choices
   register tree, and port registers stay within 30 ps of the mean arrival.
 * ``HOLD_ENTRIES`` is the sizing parameter, 16 planned, with 8 to 24 accepted
   after the first synthesis to come nearest 50,000 placed cells.
+
+Reference model
+---------------
+
+``model/fparith.py`` computes every operation bit-exactly from the interface
+note, with one rounding routine for all of them, and gives the residue, the
+checked condition and the injection points passed. ``model/urbino.py`` models
+the unit at its ports cycle by cycle on top of it, and ``model/gen_cases.py``
+writes the bench's vector files from it.
+
+``model/check_host.py`` holds the arithmetic to the host's own floating point.
+It compares binary64 ``FADD``, ``FSUB``, ``FMUL``, ``FMADD`` (with ``math.fma``,
+Python 3.13 only), ``FDIV`` and ``FSQRT``, binary32 ``FADD``, ``FSUB``, ``FMUL``,
+``FDIV`` and ``FSQRT`` (computed in binary64 and narrowed, which is exact for
+these operations because 53 >= 2 x 24 + 2) and ``FCVTF`` to binary32, all in
+nearest-even, on every pair of about 400 special operands and 20,000 random
+ones. It cannot check flags, the other rounding modes, the sign of an exact zero
+when rounding down, binary32 fused operations, NaN signs and payloads (only that
+both results are NaN), the cases where Python raises instead of returning,
+integer conversions, compares, or the residue rules. Those rest on the model's
+own code and on its comparison with an independent rational-number reference
+during development. Its option ``--flip`` corrupts one result to show that the
+check fails.
