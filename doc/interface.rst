@@ -393,8 +393,10 @@ are both high. It reads its registers as described under *Register reads* below.
 * The divide engine holds one operation, from cycle S to cycle D - 1. It is idle
   in a cycle in which it holds none. At the end of an idle cycle the oldest
   divide that is ready to start moves in, and its S is the next cycle. A divide
-  is ready to start from the end of its cycle 2. A divide that cannot start at
-  once waits in the divide wait register. So a second divide starts in the
+  is ready to start from the end of its cycle 2. A divide discarded by a flush in
+  that cycle does not start, and the oldest divide that is not discarded starts
+  in its place. A divide that cannot start at once waits in the divide wait
+  register. So a second divide starts in the
   cycle after the first one's result cycle D, or in the second cycle after a
   flush that discards the first one.
 

@@ -1,0 +1,318 @@
+Verification
+============
+
+The top-level testbench ``urbino_fpu_tb`` (``tb/urbino_fpu_tb.sv``) drives one
+``urbino_fpu`` with its default parameters from a vector file and compares its
+outputs with the values that the interface note predicts, cycle by cycle. The
+vectors are written by a case generator (``model/gen_cases.py``) that behaves as
+the core would, and the expected outputs come from a cycle-accurate model of the
+unit at its ports (``model/urbino.py``). That model was written from the
+interface note alone and takes every arithmetic result from the reference
+arithmetic model (``model/fparith.py``).
+
+Testbench
+---------
+
+A run is chosen with ``+test=NAME``, which reads ``tests/cases/NAME.hex`` with
+``$readmemh`` (``+cases=DIR`` points elsewhere). ``+period_ns`` sets the clock,
+1.111 ns by default. Delays count picoseconds, the default time unit of
+Verilator. The bench declares no ``timescale``, because Verilator stops on a
+design in which only some modules have one.
+
+* Inputs are driven a quarter period after each rising edge.
+* Every output whose mask bit is set is compared 20 ps before the next rising
+  edge, with ``!==``, so an unknown on a compared output fails.
+* The first 20 mismatches are printed with cycle, port, expected and actual
+  value, and a count by port follows.
+* The run ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog of twice the
+  run length fails a run that stops advancing.
+
+Besides the vectors, the bench tracks every tag from the handshake it sees and
+asserts that ``result_valid`` never shows a tag that is not outstanding, that no
+result appears for an operation discarded by a flush or a reset, that no tag is
+issued while outstanding, and that ``residue_error`` names a tag that has been
+on the bus. These checks use only what the DUT does, so they hold even where the
+vectors are masked.
+
+The bench measures its figures from the DUT as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - Measured as
+   * - ``ops_per_cycle``
+     - accepted issues over cycles in the steady window of ``workload``
+   * - ``fma_latency``
+     - largest distance from the handshake to ``result_valid`` of an FMA-class
+       operation, by tag
+   * - ``divsqrt_latency``
+     - the same for binary64 ``FDIV`` and ``FSQRT`` issued while no other divide
+       was outstanding, so that the engine was idle in its cycle 2
+   * - ``residue_report_delay``
+     - largest distance from a result to a ``residue_error`` with its tag
+
+Each figure is printed when the run has a sample of it. ``workload`` prints all
+four.
+
+Vector files
+------------
+
+Each file starts with two comment lines, the generator command with its seed and
+the field names, followed by one line per cycle. A line is 65 hex digits in
+fields separated by underscores.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Field
+     - Digits
+     - Contents
+   * - control
+     - 2
+     - ``rst_n``, ``issue_valid``, ``load_valid``, ``load_thread``,
+       ``complete_valid``, ``complete_thread``, ``flush_valid``,
+       ``flush_thread``, most significant first
+   * - issue_data
+     - 12
+     - issue word
+   * - load_reg, load_data
+     - 2, 16
+     - load port
+   * - marker
+     - 2
+     - bit 0 steady window, bit 1 deliberate early dependent, bit 2 completion
+       that may be ignored, bit 3 last line, bit 4 deliberate load next to an
+       older uncompleted operation
+   * - expected
+     - 1
+     - ``issue_ready``, ``result_valid``, ``residue_error`` in bits 2 to 0
+   * - result_tag, result_data, result_flags, residue_error_tag
+     - 2, 16, 2, 2
+     - expected values
+   * - mask
+     - 2
+     - one bit for each output in port order, from ``issue_ready`` (bit 0) to
+       ``scan_out`` (bit 7)
+   * - cycle
+     - 6
+     - line number, checked by the bench
+
+Inputs that the unit ignores, such as ``issue_data`` while ``issue_valid`` is low
+or ``cfg`` of an operation other than ``CFGW``, carry random values in most runs.
+The files are generated and committed. ``python3 model/gen_cases.py`` rewrites
+all of them, or the runs it names, from fixed seeds.
+
+Port model
+----------
+
+The model steps one cycle at a time. It gives the outputs of a cycle from the
+state at its start, then applies the cycle's completion, flush, load and issue in
+that order, reads the operands of the issued operation after them, and moves the
+divide engine, the result bus, the residue report and the ready register. An
+output is unknown, and its mask bit clear, in these cases:
+
+* every output but ``issue_ready`` in the first reset cycle and before the first
+  reset,
+* ``result_tag``, ``result_data`` and ``result_flags`` while ``result_valid`` is
+  expected low, and ``residue_error_tag`` while ``residue_error`` is,
+* ``scan_out``, which is stitched after placement.
+
+Reset points every register at its load bank, so after a reset a register reads
+its last load, and one never loaded since power-up is unknown. Note that the
+register-read rules also call a register that has not been written since reset
+unknown. ``reset`` reads registers loaded before a reset and expects their load
+values, as the reset description gives.
+
+A few stimulus cases have no outcome in the interface note, and the model
+refuses them so that no run depends on a guess:
+
+* a flush of a ``CFGW`` in its cycle 1, and a reset in the cycle in which a
+  ``CFGW`` writes,
+* a flush of the divide in the wait register in a cycle in which the engine is
+  idle and another thread's divide is in its cycle 2.
+
+Case generator
+--------------
+
+The generator drives the model as the core would.
+
+* ``issue_valid`` is held with the same word until it is accepted, except across
+  a reset.
+* A dependent is issued no earlier than cycle 7 of an FMA-class producer and
+  cycle D - 1 of a divide.
+* Only registers with known contents are read.
+* A load to a thread is presented only when every older operation of that
+  thread has completed, in an earlier cycle or in the load's own cycle.
+* A completion is sent only for a result already seen on the bus.
+* Tags are unique among operations that are outstanding or whose residue report
+  is still due.
+
+Each rule is checked again on the finished rows by a separate checker that sees
+only the inputs and the expected outputs, and a file is rejected if any rule is
+broken outside a cycle marked as a deliberate exception. The same step reads the
+file back and replays its inputs through a fresh model, which must give the same
+expected outputs and masks. Three exceptions are made on purpose:
+
+* dependents issued one to six cycles after an FMA producer, and two cycles
+  before a divide's result, which must read the older value,
+* completions for a thread whose oldest operation has no result yet, which must
+  be ignored,
+* a reader issued one cycle before a load to its register, which must read the
+  older value. The reader writes another register, so no uncompleted result
+  stands against the load.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 9 60 20
+
+   * - Run
+     - Cycles
+     - Contents
+     - Review finding
+   * - ``arith``
+     - 12360
+     - 8390 operations of every FMA-class opcode, the reserved ones and ``CFGR``,
+       in both formats and all eight ``rm`` values, with zeros, subnormals,
+       infinities and NaNs as operands and results, a NaN factor times an
+       infinity beside an infinite addend, massive cancellation, the
+       dominant-addend boundary at Ec - Ep = p + 3 and p + 2, and binary32
+       operands with junk in bits 63:32. Checking is on without injection, so
+       any residue error fails. Clock gating is off in the first part and on in
+       the second.
+     - R1, R6
+   * - ``divsqrt``
+     - 12343
+     - Latency of both formats with the engine idle, a second divide among FMAs,
+       three divides offered in consecutive cycles, divides inside an unbroken FMA
+       stream, dependents at D - 1, a divide on a divide, flushes of the engine,
+       the wait register and cycles 0 to 2, flushes in D - 1 and D, and 466
+       divides and square roots in all.
+     - R2, R3, S4
+   * - ``forward``
+     - 3534
+     - Single operations between bubbles of one to four cycles, dependents at
+       distances 7 to 24 with and without completion, chains in both threads,
+       two writers of one register, load pairs and trains with reads at
+       distances 0 to 3, back-to-back completions to f5 and f6, at the earliest
+       and later, with readers of f5 in t, t + 1 and t + 2, load and completion to one register in one
+       cycle, uncompleted results standing over load data, too-early
+       dependents, and random dependent traffic.
+     - R1, R4, S1, S2
+   * - ``flush``
+     - 3268
+     - Flush of each thread in every cycle from the issue cycle to cycle 13 of an
+       operation, in the result cycle and the two after it with the residue
+       report due, completion and flush in one cycle, issue and flush in one
+       cycle next to a full hold queue, discarded results never forwarded, flush
+       of a ``CFGW`` in cycles 0 and 2, and flushes against random traffic with
+       divides.
+     - R11, S3
+   * - ``reset``
+     - 673
+     - Resets of one, two and five cycles in mid-traffic with clock gating and
+       injection on, with issue, load, completion and flush asserted in the
+       first reset cycle, an issue and a load in the first cycle after it, reads
+       of registers last written by completion, ``CFGR`` after reset, a divide
+       with an idle engine, and a reset in the first cycle after a reset.
+     - R1, R8
+   * - ``config``
+     - 4521
+     - ``CFGW`` and ``CFGR`` of both threads, injection at each of the nine
+       points alone and together in both formats with operands of residue 0,
+       operations that are not checked, injection with ``check_en`` low, the
+       mask changed while operations are in flight, and divide and FMA errors on
+       adjacent results.
+     - R6, R7, R10
+   * - ``workload``
+     - 3277
+     - A 3000-cycle steady window with one FMA-class operation offered in every
+       cycle by either thread, exactly ``HOLD_ENTRIES`` results awaiting
+       completion (24 slots allocated), clock gating on, and the injection mask
+       stepped through the FMA points. Its switching activity is the one used
+       for power.
+     - R1, R5
+   * - ``credit``
+     - 1704
+     - Sustained issue with 16 to 20 results awaiting completion, divides in
+       flight beside 16 waiting results, a queue filled to ``HOLD_SLOTS`` and
+       drained, per thread and for both, and a full queue emptied by a flush.
+     - R1, R5
+   * - ``threads``
+     - 2322
+     - Thread 1 completing while an older thread 0 operation waits, a
+       completion ignored for lack of a result, flushes of thread 0 beside
+       thread 1 work, and completion out of global order.
+     - S3
+   * - ``random``
+     - 15138
+     - 8906 operations of both threads with every opcode class, ``CFGW`` with
+       random masks and gating, loads after a thread drains, random completion
+       and flushes.
+     -
+
+Note that by the ready rule a stream of FMA-class operations with
+``HOLD_ENTRIES`` + 1 results waiting holds 25 of the 27 slots and is not
+refused. ``credit`` therefore continues to ``HOLD_ENTRIES`` + 3 and
+``HOLD_ENTRIES`` + 4 results waiting, where the rule refuses issue in some
+cycles, and to a full queue. R9 concerns placement and has no bench run.
+
+Results
+-------
+
+All ten runs together take about 15 s of simulation with Verilator 5.046 on the
+development machine, build excluded. The figures are the same in every run that
+has a sample of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured
+     - Limit
+   * - ``ops_per_cycle``
+     - 1.000
+     - at least 1.0
+   * - ``fma_latency``
+     - 8
+     - at most 8
+   * - ``divsqrt_latency``
+     - 34
+     - at most 36
+   * - ``residue_report_delay``
+     - 2
+     - at most 3
+
+Eight runs pass against the current RTL. ``arith`` (17 results) and ``random``
+(3 results) fail on ``result_flags`` alone, all of one kind: a fused operation
+with a quiet NaN factor, an infinite other factor and an infinite addend of the
+opposite effective sign, for example ``FMADD`` of 0x7FF8000000000123,
+0xFFF0000000000000 and 0x7FF0000000000000. The unit raises invalid, while the
+interface note returns the NaN with no flag, because no operand is signaling and
+the product is a NaN rather than an infinity. The directed cases in ``arith``
+were added for this.
+
+To show that the bench can fail, we ran every run on a copy of the RTL with bit
+16 of the result register inverted. All ten runs ended in ``BENCH FAIL``, with
+mismatches on ``result_data`` and, through the residue check, on
+``residue_error``. A second copy that repeated each result tag two cycles later
+tripped the assertion on results for tags that are not outstanding.
+
+Running
+-------
+
+.. code-block:: sh
+
+   python3 model/gen_cases.py
+   verilator --binary --timing -y rtl -y tb -y CELLS --top-module urbino_fpu_tb \
+       rtl/fpu_pkg.sv tb/urbino_fpu_tb.sv
+   obj_dir/Vurbino_fpu_tb +test=workload
+
+``CELLS`` is a folder with a simulation model of the clock-gate cell
+``ICGx1_ASAP7_75t_L``. The generator also checks its own rows and replays each
+file before it keeps it, and stops with the broken rule if a run goes wrong.

@@ -1,0 +1,38 @@
+set build $::env(BUILD)
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+# TECHNOLOGY
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/fakeregfile_64x64.lef
+
+# NETLIST
+# The netlist is linked against the LEF masters, and Liberty follows with the corners.
+suppress_message ORD 2011
+read_verilog $build/synth.v
+link_design urbino_fpu
+source flow/setup.tcl
+read_constraints
+check_constraints
+
+# OUTLINE
+# The core is 1.5 times as wide as tall and starts at 46% of cells and macros. Rows and
+# the M4 tracks meet every 2.16 um, so the height steps by that and macro pins stay on track.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set height [expr {round(sqrt($area / 0.46 / 1.5) / 2.16) * 2.16}]
+set width [expr {round(1.5 * $height / 0.432) * 0.432}]
+set margin 2.16
+puts "cells and macros [format %.0f $area] um2, core [format %.2f $width] x [format %.2f $height] um"
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] \
+  -core_area [list $margin $margin [expr {$width + $margin}] [expr {$height + $margin}]]
+source $platform/openRoad/make_tracks.tcl
+
+write_db $build/2_1_outline.odb
