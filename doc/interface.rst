@@ -418,16 +418,18 @@ outstanding from the end of its issue cycle until the end of cycle D - 1, or
 until the end of the cycle that discards it. The third rule keeps the result bus
 free for a divide's result: no operation is issued in cycle D - 8.
 
-``HOLD_SLOTS`` = ``HOLD_ENTRIES`` + 11, which is 27 for the planned
-``HOLD_ENTRIES`` of 16. The derivation is in the plan. With it, issue is never
+``HOLD_SLOTS`` = ``HOLD_ENTRIES`` + 11, which is 19 for the ``HOLD_ENTRIES`` of
+8 that the unit is built with. The derivation is in the plan. With it, issue is never
 refused for want of a hold-queue slot while at most ``HOLD_ENTRIES`` results that
 have appeared on the bus await completion.
 
 Register reads
 ~~~~~~~~~~~~~~
 
-Each thread has 32 registers of 64 bits. Registers are not reset, and a register
-that has not been written since reset reads an unknown value.
+Each thread has 32 registers of 64 bits. Registers are not reset. Because reset
+points every register at the load bank, a register reads the value of its last
+load after a reset, and an unknown value if it has not been loaded since power-up,
+until it is written again.
 
 An operation issued in cycle i reads, for each source register, the result of
 the youngest older operation of its thread that writes that register, is neither
@@ -488,7 +490,8 @@ Configuration
      - ``gate_en``
      - clock gates follow their enables; 0 holds every gate open
 
-Reset clears all three fields. ``CFGW`` writes them at the end of its cycle 1.
+Reset clears all three fields. ``CFGW`` writes them at the end of its cycle 1,
+unless a reset acts on that edge.
 ``CFGR`` reads them in its cycle 1 and returns them in ``result_data`` [10:0],
 upper bits zero. Every operation
 issued after a ``CFGW`` uses the new ``inject`` and ``check_en`` throughout, and every

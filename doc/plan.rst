@@ -126,7 +126,7 @@ operation that may issue in cycle c.
 
 So ``HOLD_SLOTS`` = ``HOLD_ENTRIES`` + 8 + 2 + 1 = ``HOLD_ENTRIES`` + 11, and
 issue at one operation per cycle is never refused while at most
-``HOLD_ENTRIES`` results wait. ``HOLD_ENTRIES`` is 16, which gives 27 slots. A
+``HOLD_ENTRIES`` results wait. ``HOLD_ENTRIES`` is 8, which gives 19 slots. A
 completion frees its slot at the end of its cycle and is counted into the next
 cycle's ready.
 

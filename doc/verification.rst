@@ -187,7 +187,7 @@ Runs
        the second.
      - R1, R6
    * - ``divsqrt``
-     - 12343
+     - 12139
      - Latency of both formats with the engine idle, a second divide among FMAs,
        three divides offered in consecutive cycles, divides inside an unbroken FMA
        stream, dependents at D - 1, a divide on a divide, flushes of the engine,
@@ -195,7 +195,7 @@ Runs
        divides and square roots in all.
      - R2, R3, S4
    * - ``forward``
-     - 3534
+     - 3525
      - Single operations between bubbles of one to four cycles, dependents at
        distances 7 to 24 with and without completion, chains in both threads,
        two writers of one register, load pairs and trains with reads at
@@ -205,7 +205,7 @@ Runs
        dependents, and random dependent traffic.
      - R1, R4, S1, S2
    * - ``flush``
-     - 3268
+     - 3271
      - Flush of each thread in every cycle from the issue cycle to cycle 13 of an
        operation, in the result cycle and the two after it with the residue
        report due, completion and flush in one cycle, issue and flush in one
@@ -230,42 +230,43 @@ Runs
        adjacent results.
      - R6, R7, R10
    * - ``workload``
-     - 3277
+     - 3269
      - A 3000-cycle steady window with one FMA-class operation offered in every
        cycle by either thread, exactly ``HOLD_ENTRIES`` results awaiting
-       completion (24 slots allocated), clock gating on, and the injection mask
+       completion (16 slots allocated), clock gating on, and the injection mask
        stepped through the FMA points. Its switching activity is the one used
        for power.
      - R1, R5
    * - ``credit``
-     - 1704
-     - Sustained issue with 16 to 20 results awaiting completion, divides in
-       flight beside 16 waiting results, a queue filled to ``HOLD_SLOTS`` and
+     - 1650
+     - Sustained issue with ``HOLD_ENTRIES`` to ``HOLD_ENTRIES`` + 4 results
+       awaiting completion, divides in flight beside ``HOLD_ENTRIES`` waiting
+       results, a queue filled to ``HOLD_SLOTS`` and
        drained, per thread and for both, and a full queue emptied by a flush.
      - R1, R5
    * - ``threads``
-     - 2322
+     - 2314
      - Thread 1 completing while an older thread 0 operation waits, a
        completion ignored for lack of a result, flushes of thread 0 beside
        thread 1 work, and completion out of global order.
      - S3
    * - ``random``
-     - 15138
-     - 8906 operations of both threads with every opcode class, ``CFGW`` with
+     - 15112
+     - 8861 operations of both threads with every opcode class, ``CFGW`` with
        random masks and gating, loads after a thread drains, random completion
        and flushes.
      -
 
 Note that by the ready rule a stream of FMA-class operations with
-``HOLD_ENTRIES`` + 1 results waiting holds 25 of the 27 slots and is not
-refused. ``credit`` therefore continues to ``HOLD_ENTRIES`` + 3 and
+``HOLD_ENTRIES`` + 1 results waiting holds 17 of the 19 slots and is not
+refused, because two of the slots are kept for divides. ``credit`` therefore continues to ``HOLD_ENTRIES`` + 3 and
 ``HOLD_ENTRIES`` + 4 results waiting, where the rule refuses issue in some
 cycles, and to a full queue. R9 concerns placement and has no bench run.
 
 Results
 -------
 
-All ten runs together take about 15 s of simulation with Verilator 5.046 on the
+All ten runs together take about 13 s of simulation with Verilator 5.046 on the
 development machine, build excluded. The figures are the same in every run that
 has a sample of them.
 
@@ -288,14 +289,14 @@ has a sample of them.
      - 2
      - at most 3
 
-Eight runs pass against the current RTL. ``arith`` (17 results) and ``random``
-(3 results) fail on ``result_flags`` alone, all of one kind: a fused operation
-with a quiet NaN factor, an infinite other factor and an infinite addend of the
-opposite effective sign, for example ``FMADD`` of 0x7FF8000000000123,
-0xFFF0000000000000 and 0x7FF0000000000000. The unit raises invalid, while the
-interface note returns the NaN with no flag, because no operand is signaling and
-the product is a NaN rather than an infinity. The directed cases in ``arith``
-were added for this.
+All ten runs pass against the current RTL. An earlier version of ``fpu_fma``
+failed ``arith`` and ``random`` on ``result_flags`` alone, all in one kind of
+case: a fused operation with a quiet NaN factor, an infinite other factor and an
+infinite addend of the opposite effective sign, for example ``FMADD`` of
+0x7FF8000000000123, 0xFFF0000000000000 and 0x7FF0000000000000. It raised
+invalid, while the interface note returns the NaN with no flag, because no
+operand is signaling and the product is a NaN rather than an infinity. The
+directed cases in ``arith`` were added for it.
 
 To show that the bench can fail, we ran every run on a copy of the RTL with bit
 16 of the result register inverted. All ten runs ended in ``BENCH FAIL``, with

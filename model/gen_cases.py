@@ -25,6 +25,8 @@ MARK_IGNORED = 4                 # a completion may find no result, on purpose
 MARK_END = 8
 MARK_LOAD = 16                   # a load meets an older uncompleted operation that does not write its register
 
+CYCLE_LIMIT = 40000
+
 FMA_OPS = (OP_FADD, OP_FSUB, OP_FMUL, OP_FMADD, OP_FMSUB, OP_FNMSUB, OP_FNMADD,
            OP_FEQ, OP_FLT, OP_FLE, OP_FCVTF, OP_FCVTIF, OP_FCVTFI)
 ARITH_WEIGHTS = (3, 3, 3, 3, 3, 3, 3, 1, 1, 1, 2, 2, 2)
@@ -113,6 +115,8 @@ class Core:
     # ONE CYCLE
     def tick(self, load=None, complete=None, flush=None, rst_n=1, early=False, may_ignore=False, loose_load=False):
         model = self.model
+        if len(self.rows) > CYCLE_LIMIT:
+            raise RuntimeError(f"{self.name}: over {CYCLE_LIMIT} cycles, the stimulus is stuck")
         inputs = Inputs(rst_n=rst_n)
         if self.junk and self.rng.random() < 0.5:
             inputs.issue_data = self.rng.getrandbits(48)
@@ -1018,7 +1022,7 @@ def run_flush(seed):
 
     # issue and flush of the same thread allocate nothing, next to a full hold queue
     core.completer = never
-    stream(core, 26, threads=(1,), ops=(OP_FADD, OP_FMUL), pool=range(8), rd_pool=range(16, 24))
+    stream(core, HOLD_SLOTS - 1, threads=(1,), ops=(OP_FADD, OP_FMUL), pool=range(8), rd_pool=range(16, 24))
     while core.offered is not None:
         core.tick()
     core.offer(OP_FADD, thread=0, ra=1, rb=2, rd=9)

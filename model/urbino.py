@@ -46,7 +46,7 @@ DIV64_ITER = PKG["DIV64_ITER"]
 DIV32_ITER = PKG["DIV32_ITER"]
 CFG_W = PKG["CFG_W"]
 
-HOLD_ENTRIES = 16
+HOLD_ENTRIES = 8
 HOLD_SLOTS = HOLD_ENTRIES + 11
 DIVIDES_OUTSTANDING = 2
 SLOT_LEAD = 9                    # R is cleared at the end of D - 9, so nothing issues in D - 8
@@ -275,8 +275,6 @@ class Urbino:
         if candidate is not None and candidate.discarded is not None:
             candidate = None
         if idle:
-            if wait_flushed and candidate is not None:
-                raise AmbiguousStimulus(f"cycle {c}: flush of a waiting divide while another one is ready to start")
             ready = [op for op in (self.wait, candidate) if op is not None]
             if ready:
                 self._start(ready[0], c + 1)

@@ -2,7 +2,7 @@
 module urbino_fpu
   import fpu_pkg::*;
 #(
-  parameter int HOLD_ENTRIES = 16
+  parameter int HOLD_ENTRIES = 8
 ) (
   input  logic               clk,
   input  logic               rst_n,
