@@ -75,3 +75,5 @@ check: $(BUILD)/6_stitch.odb
 
 clean:
 	rm -rf $(BUILD)
+
+include flow/ci.mk

@@ -6,7 +6,7 @@ import tomllib
 
 import odb
 
-UTILIZATION = (44.0, 48.0)
+UTILIZATION = (45.0, 47.5)
 ASPECT = (1.45, 1.55)
 CHANNEL = (18.0, 22.0)
 HALO = 2.0
@@ -37,7 +37,7 @@ def load(path):
     return database.getChip().getBlock()
 
 
-def driving_port(net, depth=8):
+def driving_port(net, depth=32):
     while net is not None and depth > 0:
         if net.getBTerms():
             return net.getBTerms()[0].getName()
@@ -49,20 +49,25 @@ def driving_port(net, depth=8):
     return None
 
 
-def next_scan_input(net, depth=8):
-    while net is not None and depth > 0:
-        loads = [t for t in net.getITerms() if t.isInputSignal()]
-        for load in loads:
-            if load.getMTerm().getName() == "SI":
-                return load.getInst()
-        if net.getBTerms() and net.getBTerms()[0].getIoType() == "OUTPUT":
-            return net.getBTerms()[0]
-        buffers = [t.getInst() for t in loads if t.getInst().getMaster().getName().startswith(("BUF", "HB"))]
-        if len(buffers) != 1:
-            return None
-        net = [t for t in buffers[0].getITerms() if t.isOutputSignal()][0].getNet()
-        depth -= 1
-    return None
+# Repair can put buffers between two flops of a chain, and a buffer can also feed other
+# loads, so the next scan input is searched through every buffer behind a scan output.
+def next_scan_input(net, depth=16):
+    found = []
+    nets = [net]
+    while nets and depth > 0:
+        following = []
+        for current in nets:
+            for port in current.getBTerms():
+                if port.getIoType() == "OUTPUT":
+                    found.append(port)
+            for load in [t for t in current.getITerms() if t.isInputSignal()]:
+                if load.getMTerm().getName() == "SI":
+                    found.append(load.getInst())
+                elif load.getInst().getMaster().getName().startswith(("BUF", "HB")):
+                    following += [t.getNet() for t in load.getInst().getITerms()
+                                  if t.isOutputSignal() and t.getNet() is not None]
+        nets, depth = following, depth - 1
+    return found[0] if len(found) == 1 else None
 
 
 if len(sys.argv) != 3:
@@ -180,7 +185,7 @@ enables = [f for f in placed.getInsts() if f.getMaster().getName().startswith(("
 check(not enables, f"scan flops and clock gates take SE from scan_en ({len(enables)} do not)")
 
 # ROUTING LAYERS
-limits = tomllib.load(open(glob.glob("signoff/*.limits.toml")[0], "rb"))
+limits = tomllib.load(open("signoff/urbino_fpu.limits.toml", "rb"))
 settings = set()
 for script in glob.glob("flow/*.tcl"):
     settings.update(re.findall(r"set_routing_layers\s+-(?:signal|clock)\s+M\d-(M\d)", open(script).read()))

@@ -22,6 +22,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+connect_supplies
 write_db $build/7_dpl.odb
 
 # REPORTS

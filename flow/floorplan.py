@@ -86,11 +86,18 @@ for (bank, copy), inst in sorted(macros.items()):
     print(f"macro bank {bank} copy {copy} {inst.getName()} {orient} "
           f"({box.xMin() / dbu:.3f}, {box.yMin() / dbu:.3f}) to ({box.xMax() / dbu:.3f}, {box.yMax() / dbu:.3f})")
 
-for inst in macros.values():
-    box = inst.getBBox()
+grid = db_tech.getManufacturingGrid()
+boxes = [(inst.getName(), inst.getBBox()) for inst in macros.values()]
+for name, box in boxes:
     if not (core.xMin() <= box.xMin() and box.xMax() <= core.xMax()
             and core.yMin() <= box.yMin() and box.yMax() <= core.yMax()):
-        sys.exit(f"floorplan: {inst.getName()} lies outside the core")
+        sys.exit(f"floorplan: {name} lies outside the core")
+    if box.xMin() % grid or box.yMin() % grid:
+        sys.exit(f"floorplan: {name} is off the manufacturing grid")
+    for other, second in boxes:
+        if other != name and box.xMin() < second.xMax() and second.xMin() < box.xMax() \
+                and box.yMin() < second.yMax() and second.yMin() < box.yMax():
+            sys.exit(f"floorplan: {name} overlaps {other}")
 
 
 # PINS
@@ -163,7 +170,7 @@ if unplaced:
     sys.exit(f"floorplan: ports without a pin: {' '.join(unplaced)}")
 
 # TAPS
-# Every row segment gets an end tap, so the short rows beside the macros are covered, and
+# Every row segment gets an end tap, so the short rows beside the macros have taps too, and
 # taps 25 um apart on alternate rows keep every cell within 30 um of a tap on both wells.
 design.evalTclString(
     "tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L "

@@ -17,16 +17,17 @@ read_constraints
 check_constraints
 
 # OUTLINE
-# The core is 1.5 times as wide as tall and starts at 46% of cells and macros. Rows and
-# the M4 tracks meet every 2.16 um, so the height steps by that and macro pins stay on track.
+# The core is 1.5 times as wide as tall and starts at 46% of cells and macros, in whole
+# rows and sites. The margin is 2.16 um, where rows and M4 tracks meet, so macros placed
+# on that pitch from the core corner keep their pins on track.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set height [expr {round(sqrt($area / 0.46 / 1.5) / 2.16) * 2.16}]
-set width [expr {round(1.5 * $height / 0.432) * 0.432}]
+set height [expr {round(sqrt($area / 0.46 / 1.5) / 0.27) * 0.27}]
+set width [expr {round(1.5 * $height / 0.054) * 0.054}]
 set margin 2.16
 puts "cells and macros [format %.0f $area] um2, core [format %.2f $width] x [format %.2f $height] um"
 

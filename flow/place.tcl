@@ -14,6 +14,7 @@ set_global_routing_layer_adjustment M2-M7 0.25
 remove_buffers
 global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
 
+connect_supplies
 write_db $build/5_place.odb
 
 # REPORTS

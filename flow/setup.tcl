@@ -41,3 +41,20 @@ proc check_constraints {} {
     error "check_setup: $log"
   }
 }
+
+# SUPPLIES
+# Cells added by repair join the supplies here, and a cell left without one stops the stage.
+proc connect_supplies {} {
+  global_connect
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr open
+      }
+    }
+  }
+  if {$open > 0} {
+    error "$open supply pins are not connected"
+  }
+}

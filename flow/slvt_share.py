@@ -1,3 +1,4 @@
+import importlib.util
 import os
 import re
 import subprocess
@@ -29,11 +30,8 @@ if not os.path.isfile(path):
     sys.exit(f"slvt_share: cannot read {path}")
 
 # An .odb needs OpenDB, so a plain interpreter hands the file to OpenROAD's.
-if path.endswith(".odb"):
-    try:
-        import odb  # noqa: F401
-    except ImportError:
-        sys.exit(subprocess.call(["openroad", "-python", "-exit", __file__, path]))
+if path.endswith(".odb") and importlib.util.find_spec("odb") is None:
+    sys.exit(subprocess.call(["openroad", "-python", "-exit", __file__, path]))
 
 try:
     masters = from_database(path) if path.endswith(".odb") else from_netlist(path)

@@ -1,0 +1,40 @@
+Runs
+====
+
+Every run is at full size, with the RTL and flow of the commit named in its
+record. Setup figures are at SS and hold figures at the worse of SS and FF, with
+5% derates on cells and nets, 10% on the register-file macros and 35 ps of setup
+uncertainty. Before the clock tree the clock is ideal, and before routing the
+wires are estimated from placement or from global routing, as the stage column
+says.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - place-0
+     - global placement
+     - -655
+     - -1,139,600
+     -
+     -
+     -
+     - 12,901
+     - ``place-0.rst``
+   * - place-1
+     - detailed placement and repair
+     - -11.8
+     - -23.4
+     - +4.9
+     - 0 (trial route)
+     - not run
+     - 10,664
+     - ``place-1.rst``

@@ -1,0 +1,66 @@
+# Urbino-FPU
+
+Urbino-FPU is the binary floating-point unit of one core of an eight-core
+processor: binary64 and binary32 add, subtract, multiply, fused multiply-add,
+compare, convert, divide and square root in five rounding modes, with every
+arithmetic result checked by modulo-15 residues. It keeps the two threads'
+floating-point registers in six 64x64 two-port register-file macros, holds each
+result until the core completes or flushes it, and forwards results to dependent
+operations with no added cycle. It is hardened flat on ASAP7 at 900 MHz at the
+slow corner (SS, 0.63 V, 100 C), and the chip places eight copies.
+
+![Placed layout](runs/layout.png)
+
+**Status: not signed off.** The design is placed and repaired at full size
+(78,460 placed cells, well above the planned 50,000 with `HOLD_ENTRIES` at its
+smallest accepted value of 8). Clock tree, routing, GDS and the full sign-off
+run are the next work. Figures below come
+from the runs named in each row, recorded in `runs/`.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Clock | 900 MHz, setup WNS >= 0 at SS | -11.8 ps at repaired placement (SS, 5% OCV, 35 ps uncertainty, placement parasitics, ideal clock) | `runs/place-1.rst` |
+| FMA latency, issue to east port | <= 8 cycles | 8 | bench `workload` |
+| Forwarding from the final stage and the hold queue | no added cycle | dependents at distance 7 and 8 pass | bench `forward` |
+| Residue error after its result | <= 3 cycles | 2 | bench `config`, `workload` |
+| Binary64 divide and square root | <= 36 cycles | 34 | bench `divsqrt` |
+| Sustained throughput with `HOLD_ENTRIES` results waiting | 1 op/cycle | 1.000 | bench `workload` |
+| SLVT share | <= 25% of cells | 2.0% | `runs/place-1.rst` |
+| Starting utilization | 46% | 46.0% (46.3% with taps) | `runs/place-1.rst` |
+| Outline | 1.5 : 1 | 183.49 x 122.31 um core | `runs/place-1.rst` |
+| Setup and hold at SS and FF, extracted | met | not run yet | |
+| IR drop per rail | <= 3% | not run yet | |
+| DRC and LVS | clean | not run yet | |
+
+## Contents
+
+| Folder | What |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; top `urbino_fpu` |
+| `tb/`, `tests/cases/` | top-level testbench and its generated vector files |
+| `model/` | bit-exact arithmetic, cycle-accurate port model, case generator |
+| `constraints/` | SDC for the functional and scan-shift modes |
+| `flow/`, `Makefile` | synthesis, floorplan, power grid, scan, placement scripts |
+| `signoff/` | sign-off configuration, locked limits, open items |
+| `doc/` | plan, interface, design review, verification |
+| `runs/` | runs table, run records, layout picture |
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off:
+only `SIGNOFF PASS` from it counts as signed off. It also uses OpenROAD, Yosys
+(with `read_slang`), Verilator, Icarus Verilog, KLayout's Python module and
+Python 3, with the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+
+## Test
+
+```sh
+.ci/run
+```
+
+This is `make ci`: the sign-off checks `lock`, `design`, `bench`, `coverage`
+and `mutants`; the host check of the arithmetic model; the four-state reset run
+in Icarus; the flow through placement, which stops on an unconstrained
+endpoint, a constraint that matches nothing, an illegal macro or an unconnected
+supply; `signoff run --early` on the placed database; and the floorplan and scan
+check. `make place` alone runs the flow from a clean checkout.
