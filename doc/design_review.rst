@@ -53,7 +53,8 @@ corrected for it. The last column names the bench run (``tb/urbino_fpu_tb.sv``,
      - ``HOLD_SLOTS`` = ``HOLD_ENTRIES`` + 11 (derived in the plan). Completion
        counts into the next ready, and the write registers free a slot at once.
      - ``workload`` (exactly ``HOLD_ENTRIES`` waiting, ``ops_per_cycle``) and
-       ``credit`` (one more, stall and recovery)
+       ``credit`` (one to four more, and a full queue: stall in the cycles that
+       the ready rule gives, and recovery)
    * - R6
      - 1.0 - 3.0 predicts 14 against a result residue of 1. A dominant addend
        keeps the product's residue in the prediction.

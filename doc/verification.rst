@@ -176,12 +176,14 @@ Runs
      - Contents
      - Review finding
    * - ``arith``
-     - 12360
-     - 8390 operations of every FMA-class opcode, the reserved ones and ``CFGR``,
+     - 11861
+     - 8402 operations of every FMA-class opcode, the reserved ones and ``CFGR``,
        in both formats and all eight ``rm`` values, with zeros, subnormals,
        infinities and NaNs as operands and results, a NaN factor times an
        infinity beside an infinite addend, massive cancellation, the
-       dominant-addend boundary at Ec - Ep = p + 3 and p + 2, and binary32
+       dominant-addend boundary at Ec - Ep = p + 3 and p + 2, binary64
+       additions with exponent fields just above and below 512 and 1536,
+       rounding that carries into 2^64 and 2^960, and binary32
        operands with junk in bits 63:32. Checking is on without injection, so
        any residue error fails. Clock gating is off in the first part and on in
        the second.
@@ -303,6 +305,35 @@ To show that the bench can fail, we ran every run on a copy of the RTL with bit
 mismatches on ``result_data`` and, through the residue check, on
 ``residue_error``. A second copy that repeated each result tag two cycles later
 tripped the assertion on results for tags that are not outstanding.
+
+Mutants
+-------
+
+The mutation check of the sign-off left four survivors at first. We added
+directed cases where a mutant can be seen at the ports and reasoned out the
+others.
+
+* The carry generated at bit 10 and passed through bit 11 of the
+  exponent-difference adder of ``FADD`` and ``FSUB`` (``fpu_fma_sum`` in
+  ``fpu_fma_operands``) stuck at 0 is
+  caught by ``arith``, whose binary64 additions with exponent fields just above
+  and below 512 and 1536 set field bit 9 of a alone, which operands near 1.0
+  never do within the alignment range.
+* The ``first`` condition of ``edge_high_q`` in ``fpu_divsqrt`` stuck at 1 is
+  equivalent. With gating on, the register clock runs only when ``first`` is
+  high, and with gating off the register reloads from the engine registers,
+  which hold their value from the start of a divide to its result.
+* The same condition of ``field_high_q`` is equivalent for the same reason.
+* Bit 3 of the early injection offset in ``fpu_fma_residue`` stuck at 0 is
+  equivalent, because it turns the offsets 12 and 9 into 4 and 1, which are
+  still nonzero modulo 5, so exactly the same operations report an error.
+
+Once ``arith`` had changed, the stuck-at-1 bit 6 of the exponent in the
+rounding-carry overflow compare of ``fpu_fma_round`` survived, because a random
+case had caught it before. ``arith`` now rounds up into 2^64 in binary32 and
+2^960 in binary64, where that compare decides, and catches it. The check then
+catches all 30 mutants of the full draw and 17 of 20 control mutants, and the
+three left are the equivalent ones above.
 
 Running
 -------

@@ -627,6 +627,30 @@ def directed_arithmetic():
                   (OP_FLE, fmt, 0, one, one, 0), (OP_FEQ, fmt, 0, nan | (0x100 if fmt else 0), nan, 0),
                   (OP_FLT, fmt, 0, one | (1 << (63 if fmt == 0 else 31)), one, 0)]
     cases += [(OP_FEQ, 0, 0, snan64, f64(1.0), 0), (OP_FLE, 1, 0, f32(1.0), snan32, 0)]
+
+    # Exponent fields across 512 and 1536
+    # With field bit 9 set in a alone, the exponent difference carries from bit 10 through bit 11, which operands
+    # near 1.0 never do within the alignment range. Differences up to 53 reach the rounded result.
+    pairs = ((0x200, 0x1FF), (0x600, 0x5FF), (0x21A, 0x1FF), (0x634, 0x5FF), (0x235, 0x1FF), (0x6C6, 0x5FF))
+    for n, (a_field, b_field) in enumerate(pairs):
+        a = (a_field << 52) | 0x8000000000001
+        b = (b_field << 52) | 0x4000000000003
+        for op in (OP_FADD, OP_FSUB):
+            cases.append((op, 0, n % 2, a, b, 0))
+            cases.append((op, 0, 2 + n % 3, b | (1 << 63), a, 0))
+
+    # Rounding that carries into 2^64 and 2^960, far from the overflow threshold
+    below64 = 0x5F7FFFFF
+    below960 = 0x7BEFFFFFFFFFFFFF
+    cases += [
+        (OP_FADD, 1, 3, below64, f32(1.0), 0),
+        (OP_FADD, 1, 0, below64, f32(2.0 ** 39), 0),
+        (OP_FSUB, 1, 4, below64 | 0x80000000, f32(1.0), 0),
+        (OP_FMADD, 1, 3, below64, f32(1.0), f32(1.0)),
+        (OP_FADD, 0, 3, below960, f64(1.0), 0),
+        (OP_FADD, 0, 1, below960, f64(2.0 ** 906), 0),
+        (OP_FNMADD, 0, 4, below960, f64(1.0), f64(1.0)),
+    ]
     cases += [(op, fmt, 0, 0x1234, 0x5678, 0x9ABC) for op in RESERVED[:6] for fmt in (0, 1)]
     return cases
 
