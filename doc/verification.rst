@@ -348,3 +348,68 @@ Running
 ``CELLS`` is a folder with a simulation model of the clock-gate cell
 ``ICGx1_ASAP7_75t_L``. The generator also checks its own rows and replays each
 file before it keeps it, and stops with the broken rule if a run goes wrong.
+
+Scan
+----
+
+The scan run shifts a random bit stream through all eight chains of a
+stitched netlist in Icarus Verilog, and is started from the repository root as
+``tests/scan/run.sh build/urbino_fpu/7_dpl.odb``. From a database it first
+writes the netlist with OpenROAD, and it reads the chain order from that
+netlist by tracing each ``scan_in`` bit through buffers and inverters to an
+``SI`` pin and on from the ``QN`` of every flop it reaches, which also gives
+each chain's length and inversion count. The cells are modelled from the SS
+Liberty files of the LVT and SLVT libraries through Yosys, and the clock gates,
+for which Liberty has only a state table, by a latch that is open while ``CLK``
+is low and holds ``ENA | SE``. The bench holds ``scan_en`` and ``rst_n`` high,
+clocks ``clk`` at 100 MHz for the longest chain plus 64 cycles, and compares
+each ``scan_out`` bit in every cycle with the stream delayed by the chain's
+length and inverted by the parity of its inversions. Two swapped stages leave
+that stream unchanged, so in each of the last 64 cycles every flop is also
+compared with its place in the traced order. A second netlist can be named
+after the first, and it is then simulated against the order traced in the
+first. The run prints one line per chain with its length and result, ends in
+``SCAN PASS`` or ``SCAN FAIL`` and exits nonzero on any mismatch or unknown
+value. It stops before simulating on a missing file, a netlist line it cannot
+parse, a missing scan port, a chain that branches or does not reach its own
+``scan_out``, and a flop on no chain. On the stitched and legalized databases
+the chains hold 672 or 673 flops, one inversion each, and all pass in about
+two minutes. A copy of the netlist with two adjacent stages of chain 2 swapped
+passed at ``scan_out`` but failed on 64 flop comparisons, and a copy with one
+``SI`` pin tied low failed at ``scan_out`` and on the flops behind the tie.
+
+Own checks
+----------
+
+Besides the sign-off command, the project runs a few short checks of its own.
+Each was run once on a bad input to see it fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Check
+     - What it holds
+     - Seen to fail on
+   * - ``model/check_host.py``
+     - the reference arithmetic against host floating point
+     - ``--flip``, which corrupts one result: 1 failed, exit 1
+   * - ``tests/xprop/run.sh``
+     - no unknown control output after reset, in a four-state Icarus run of
+       the RTL as Yosys reads it
+     - ``+no_reset``: 60 unknown control outputs, exit 1
+   * - ``tests/scan/run.sh``
+     - a shift through every chain of a database or netlist
+     - two swapped stages of chain 2 (64 flop mismatches) and one ``SI`` tied
+       low, exit 1 both times
+   * - ``flow/check_floorplan.py``
+     - outline, utilization, macro places and orientation, pin sides, routing
+       layers, chains from ``scan_in`` to ``scan_out``
+     - the unstitched database ``4_scan.odb``: 9 failures, exit 1
+   * - ``flow/slvt_share.py``
+     - SLVT at most 25% of cells
+     - a file that is not a netlist: exit 1
+
+Icarus reads ``$isunknown`` of a concatenation as true in some cycles where no
+bit is unknown, so the four-state bench compares the reduction XOR with ``'x``
+instead.

@@ -17,3 +17,4 @@ ci-own:
 ci-flow: $(BUILD)/6_stitch.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/6_stitch.odb --out build/signoff-early
 	$(MAKE) check
+	sh tests/scan/run.sh $(BUILD)/6_stitch.odb
