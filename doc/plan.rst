@@ -10,6 +10,18 @@ level, ``urbino_fpu``, and the chip places eight copies of it. What the unit doe
 at its ports is specified in the interface note (``interface.rst``); this note
 covers how it is built, and derives its sizes and margins.
 
+Function
+--------
+
+The unit executes add, subtract, multiply, the four fused multiply-add forms,
+compares, conversions between the two formats and to and from 64-bit integers,
+divide and square root, in binary64 and binary32, in five rounding modes. Every
+result is bit-exact to IEEE 754 with the choices that the interface note makes
+(subnormals in hardware without stalls, tininess after rounding, the first NaN
+operand quieted, five flags). Configuration writes and reads travel as opcodes on
+the issue port. Every FMA-class operation takes 8 cycles from issue to the
+result bus, a binary64 divide or square root 34 with the engine idle.
+
 Clocks, modes and reset
 -----------------------
 
@@ -203,8 +215,12 @@ Floorplan
 
 The outline is a rectangle 1.5 times as wide as it is tall, which fits the
 core's slot between the issue unit on the west and the completion and store
-logic on the east. Data flows west to east. The core is sized at the first full
-synthesis for a starting utilization of 46%, and is fixed at RTL freeze.
+logic on the east. Data flows west to east. The core is sized at synthesis for
+a starting utilization of 46%, and is fixed at RTL freeze. With ``HOLD_ENTRIES``
+at 8, synthesis gives 10,316 um2 of cells and macros, so the core needs
+10,316 / 0.46 = 22,430 um2, which at 1.5 : 1 is 183.5 x 122.3 um (run
+``place-1``). That is 38% more area than the first estimate of 156 x 104 um,
+because the design came out at about 80,000 cells rather than 50,000.
 
 .. list-table::
    :header-rows: 1

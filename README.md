@@ -14,8 +14,9 @@ slow corner (SS, 0.63 V, 100 C), and the chip places eight copies.
 **Status: not signed off.** The design is placed and repaired at full size
 (78,460 placed cells, well above the planned 50,000 with `HOLD_ENTRIES` at its
 smallest accepted value of 8). Clock tree, routing, GDS and the full sign-off
-run are the next work. Figures below come
-from the runs named in each row, recorded in `runs/`.
+run are the next work. Layout figures come
+from run `place-1` (RTL and flow of commit b0588a3), bench figures from the
+sign-off bench check on commit b154513.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -63,4 +64,16 @@ and `mutants`; the host check of the arithmetic model; the four-state reset run
 in Icarus; the flow through placement, which stops on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an unconnected
 supply; `signoff run --early` on the placed database; and the floorplan and scan
-check. `make place` alone runs the flow from a clean checkout.
+check. It takes about 21 minutes. `make dpl` alone runs the flow from a clean
+checkout to the repaired placement.
+
+## Open items
+
+- Clock tree, routing, fill, GDS, the hand-off views and the full sign-off run
+  (`make signoff`) are not done yet, so setup and hold with extracted
+  parasitics, power, IR drop, DRC and LVS are unmeasured.
+- The design is about 80,000 placed cells against the planned 50,000, with
+  `HOLD_ENTRIES` already at its smallest accepted value; the FMA datapath alone
+  is 54,000 cells after synthesis.
+- Three surviving mutants are argued equivalent in `doc/verification.rst`; one
+  of those arguments rests on reading the RTL, since its proof did not finish.
