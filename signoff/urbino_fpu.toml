@@ -69,3 +69,8 @@ output_ns = [0.0, 0.500]
 name = "residue_*"
 modes = ["shift"]
 output_ns = [0.0, 0.610]
+
+[[allow]]
+what = "unread_input"
+names = ["issue_data[11]"]
+reason = "bit 11 of the issue word is reserved and ignored by every opcode"
