@@ -10,13 +10,14 @@ export BUILD RTL ABC_DELAY NUM_THREADS
 SHELL       = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn scan place stitch dpl repair check clean FORCE
+.PHONY: synth floorplan pdn scan place stitch dpl repair cts clock_report grt route fill final gds views signoff check clean FORCE
 
 OPENROAD = openroad -exit -no_splash -threads $(NUM_THREADS)
 ODB_PY   = openroad -python -exit -threads $(NUM_THREADS)
 LOGS     = $(BUILD)/logs
 LOG      = 2>&1 | tee $(LOGS)/$(basename $(notdir $@)).log
 
+PLATFORM = $(FLOW_HOME)/platforms/asap7
 SETUP = flow/setup.tcl flow/flow.sdc constraints/$(DESIGN).func.sdc
 
 # STAMPS
@@ -36,6 +37,14 @@ $(eval $(call stamp,scan,flow/scan_swap.py))
 $(eval $(call stamp,place,flow/place.tcl $(SETUP)))
 $(eval $(call stamp,stitch,flow/scan_stitch.py))
 $(eval $(call stamp,dpl,flow/dpl.tcl $(SETUP)))
+$(eval $(call stamp,cts,flow/cts.tcl $(SETUP)))
+$(eval $(call stamp,clock_report,flow/clock_report.tcl $(SETUP)))
+$(eval $(call stamp,grt,flow/grt.tcl $(SETUP)))
+$(eval $(call stamp,route,flow/route.tcl $(SETUP)))
+$(eval $(call stamp,fill,flow/fill.tcl $(SETUP)))
+$(eval $(call stamp,final,flow/final.tcl $(SETUP)))
+$(eval $(call stamp,gds,$(PLATFORM)/KLayout/asap7.lyt,GDS_ALLOW_EMPTY=$(GDS_ALLOW_EMPTY)))
+$(eval $(call stamp,views,flow/views.tcl constraints/$(DESIGN).func.sdc))
 
 # STAGES
 synth: $(BUILD)/synth.v
@@ -68,6 +77,84 @@ dpl repair: $(BUILD)/7_dpl.odb
 $(BUILD)/7_dpl.odb: $(BUILD)/6_stitch.odb $(BUILD)/stamps/dpl
 	$(OPENROAD) flow/dpl.tcl $(LOG)
 	python3 flow/slvt_share.py $@
+
+cts: $(BUILD)/8_cts.odb
+$(BUILD)/8_cts.odb: $(BUILD)/7_dpl.odb $(BUILD)/stamps/cts
+	$(OPENROAD) flow/cts.tcl $(LOG)
+	python3 flow/slvt_share.py $@
+
+clock_report: $(BUILD)/reports/8_cts_clock.rpt
+$(BUILD)/reports/8_cts_clock.rpt: $(BUILD)/8_cts.odb $(BUILD)/stamps/clock_report
+	DATABASE=$< $(OPENROAD) flow/clock_report.tcl | tee $@
+
+grt: $(BUILD)/9_grt.odb
+$(BUILD)/9_grt.odb: $(BUILD)/8_cts.odb $(BUILD)/stamps/grt
+	$(OPENROAD) flow/grt.tcl $(LOG)
+	python3 flow/slvt_share.py $@
+
+route: $(BUILD)/10_route.odb
+$(BUILD)/10_route.odb: $(BUILD)/9_grt.odb $(BUILD)/stamps/route
+	$(OPENROAD) flow/route.tcl $(LOG)
+
+fill: $(BUILD)/11_fill.odb
+$(BUILD)/11_fill.odb: $(BUILD)/10_route.odb $(BUILD)/stamps/fill
+	$(OPENROAD) flow/fill.tcl $(LOG)
+
+final: $(BUILD)/final.odb
+$(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb
+$(BUILD)/final.odb: $(BUILD)/11_fill.odb $(BUILD)/stamps/final
+	$(OPENROAD) flow/final.tcl $(LOG)
+	python3 flow/slvt_share.py $@
+
+# GDS
+# The register files have no layout and stay empty cells, which the merge allows by name.
+# KLayout finds the LEFs relative to the DEF's folder.
+GDS_ALLOW_EMPTY = fakeregfile_64x64
+LEFS = $(addprefix $(PLATFORM)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+         asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef)
+CELL_GDS = $(addprefix $(PLATFORM)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+
+gds: $(BUILD)/final.gds
+$(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/stamps/gds
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+	  --output $(BUILD)/klayout.lyt --lef-files $(LEFS) --reference-dir $(BUILD)
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/final_gds.log
+
+# VIEWS
+VIEWS = $(BUILD)/views
+views: $(addprefix $(VIEWS)/$(DESIGN),.gds .lef _ss.lib _ff.lib .v _ss.spef _ff.spef .sdc)
+$(VIEWS)/$(DESIGN).gds: $(BUILD)/final.gds
+	mkdir -p $(@D) && cp $< $@
+$(VIEWS)/$(DESIGN).v: $(BUILD)/final.v
+	mkdir -p $(@D) && cp $< $@
+$(VIEWS)/$(DESIGN)_%.spef: $(BUILD)/final.spef
+	mkdir -p $(@D) && cp $< $@
+
+# The timing model is written without the SDC's input driver.
+$(VIEWS)/$(DESIGN).func.sdc: constraints/$(DESIGN).func.sdc
+	mkdir -p $(@D) && grep -v '^set_driving_cell' $< > $@
+$(VIEWS)/$(DESIGN)_ff.lib: $(BUILD)/final.odb $(VIEWS)/$(DESIGN)_ff.spef $(VIEWS)/$(DESIGN).func.sdc $(BUILD)/stamps/views
+	CORNER=ff $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_ff.log
+$(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).sdc &: $(BUILD)/final.odb $(VIEWS)/$(DESIGN)_ss.spef \
+    $(VIEWS)/$(DESIGN).func.sdc $(BUILD)/stamps/views
+	CORNER=ss $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_ss.log
+
+# SIGN-OFF
+# The full run, then the project's own checks on the final layout. Every step runs even
+# after a failure, and the target fails if any did.
+signoff: $(BUILD)/final.odb $(BUILD)/final.gds views $(BUILD)/reports/final_clock.rpt
+	failed=""; \
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || failed="$$failed signoff"; \
+	python3 flow/slvt_share.py $(BUILD)/final.odb || failed="$$failed slvt_share"; \
+	$(ODB_PY) flow/check_floorplan.py $(BUILD)/2_floorplan.odb $(BUILD)/final.odb || failed="$$failed check_floorplan"; \
+	sh tests/xprop/run.sh || failed="$$failed xprop"; \
+	sh tests/scan/run.sh $(BUILD)/final.odb || failed="$$failed scan"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+$(BUILD)/reports/final_clock.rpt: $(BUILD)/final.odb $(BUILD)/final.spef $(BUILD)/stamps/clock_report
+	DATABASE=$< SPEF=$(BUILD)/final.spef $(OPENROAD) flow/clock_report.tcl | tee $@
 
 # CHECKS
 check: $(BUILD)/6_stitch.odb

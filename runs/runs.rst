@@ -38,3 +38,12 @@ says.
      - not run
      - 10,664
      - ``place-1.rst``
+   * - cts-1
+     - clock tree and repair (attempt 3)
+     - -27.2
+     - -2,330
+     - +4.5 (FF)
+     -
+     - not run
+     - 11,131
+     - ``cts-1.rst``

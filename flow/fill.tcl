@@ -1,0 +1,12 @@
+set build $::env(BUILD)
+read_db $build/10_route.odb
+source flow/setup.tcl
+
+# FILL
+# Plain fillers only: decap cells carry M1 obstructions that can touch the routed pin
+# access.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+
+connect_supplies
+write_db $build/11_fill.odb

@@ -1,0 +1,21 @@
+set build $::env(BUILD)
+read_db $build/9_grt.odb
+source flow/setup.tcl
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+read_constraints
+
+# DETAILED ROUTE
+set_routing_layers -signal M2-M7 -clock M4-M7
+file mkdir $build/reports
+detailed_route -output_drc $build/reports/10_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+  -droute_end_iter 40 -verbose 1
+check_antennas
+
+# Every net must be routed, and the violation count is what the stage is judged by.
+if {![design_is_routed]} {
+  error "unrouted nets remain"
+}
+connect_supplies
+write_db $build/10_route.odb
+report_design_area

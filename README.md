@@ -11,10 +11,10 @@ slow corner (SS, 0.63 V, 100 C), and the chip places eight copies.
 
 ![Placed layout](runs/layout.png)
 
-**Status: not signed off.** The design is placed and repaired at full size
-(78,460 placed cells, well above the planned 50,000 with `HOLD_ENTRIES` at its
-smallest accepted value of 8). Clock tree, routing, GDS and the full sign-off
-run are the next work. Layout figures come
+**Status: not signed off.** The design is placed, repaired and clock-tree
+synthesized at full size (83,273 cells after the tree, well above the planned
+50,000 with `HOLD_ENTRIES` at its smallest accepted value of 8). Routing, GDS
+and the full sign-off run are the next work. The RTL is not frozen yet. Layout figures come
 from run `place-1` (RTL and flow of commit b0588a3), bench figures from the
 sign-off bench check on commit b154513.
 
@@ -29,6 +29,8 @@ sign-off bench check on commit b154513.
 | SLVT share | <= 25% of cells | 2.0% | `runs/place-1.rst` |
 | Starting utilization | 46% | 46.0% (46.3% with taps) | `runs/place-1.rst` |
 | Outline | 1.5 : 1 | 183.49 x 122.31 um core | `runs/place-1.rst` |
+| Setup and hold after the clock tree (placement parasitics) | met | setup -27.2 ps at SS; hold +23.3 ps at SS, +4.5 ps at FF | `runs/cts-1.rst` |
+| Port registers against the mean clock arrival | within 30 ps or 5% | 41.8 ps at SS, 27.2 ps at FF, limit 55.6 ps | `runs/cts-1.rst` |
 | Setup and hold at SS and FF, extracted | met | not run yet | |
 | IR drop per rail | <= 3% | not run yet | |
 | DRC and LVS | clean | not run yet | |
@@ -41,7 +43,7 @@ sign-off bench check on commit b154513.
 | `tb/`, `tests/cases/` | top-level testbench and its generated vector files |
 | `model/` | bit-exact arithmetic, cycle-accurate port model, case generator |
 | `constraints/` | SDC for the functional and scan-shift modes |
-| `flow/`, `Makefile` | synthesis, floorplan, power grid, scan, placement scripts |
+| `flow/`, `Makefile` | synthesis, floorplan, power grid, scan, placement, clock tree and later stages |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | plan, interface, design review, verification |
 | `runs/` | runs table, run records, layout picture |
@@ -69,9 +71,11 @@ checkout to the repaired placement.
 
 ## Open items
 
-- Clock tree, routing, fill, GDS, the hand-off views and the full sign-off run
-  (`make signoff`) are not done yet, so setup and hold with extracted
-  parasitics, power, IR drop, DRC and LVS are unmeasured.
+- The stages after the clock tree (`make grt route fill final gds views`) and
+  the full sign-off run (`make signoff`) are written but have not run, so setup
+  and hold with extracted parasitics, power, IR drop, DRC and LVS are
+  unmeasured. After the clock tree, setup misses by 27.2 ps at SS, on the
+  `issue_valid` input into the hold queue's age matrix.
 - The design is about 80,000 placed cells against the planned 50,000, with
   `HOLD_ENTRIES` already at its smallest accepted value; the FMA datapath alone
   is 54,000 cells after synthesis.
