@@ -30,7 +30,7 @@ sign-off bench check on commit b154513.
 | Starting utilization | 46% | 46.0% (46.3% with taps) | `runs/place-1.rst` |
 | Outline | 1.5 : 1 | 183.49 x 122.31 um core | `runs/place-1.rst` |
 | Setup and hold after the clock tree (placement parasitics) | met | setup -27.2 ps at SS; hold +23.3 ps at SS, +4.5 ps at FF | `runs/cts-1.rst` |
-| Port registers against the mean clock arrival | within 30 ps or 5% | 41.8 ps at SS, 27.2 ps at FF, limit 55.6 ps | `runs/cts-1.rst` |
+| Port registers against the mean clock arrival | plan 30 ps; sign-off 5% (55.6 ps) | 41.8 ps at SS, 27.2 ps at FF: within sign-off, over the plan at SS | `runs/cts-1.rst` |
 | Setup and hold at SS and FF, extracted | met | not run yet | |
 | IR drop per rail | <= 3% | not run yet | |
 | DRC and LVS | clean | not run yet | |
