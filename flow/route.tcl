@@ -8,7 +8,7 @@ read_constraints
 # DETAILED ROUTE
 set_routing_layers -signal M2-M7 -clock M4-M7
 file mkdir $build/reports
-detailed_route -output_drc $build/reports/10_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+detailed_route -output_drc $build/reports/10_route_drc.rpt \
   -droute_end_iter 40 -verbose 1
 check_antennas
 

@@ -1,67 +1,119 @@
-cts-1: clock tree, three attempts
-=================================
+cts-1: clock tree, reset branch and macro clocks
+===============================================
 
-``make cts`` from ``7_dpl.odb`` (run ``place-1``): one tree from ``clk`` at the
-middle of the north edge, built with M5's wire figures for the clock, the SDC
-read again once the tree is built so that the port budgets follow it, then setup
-repair at SS and hold repair at SS and FF with both corners loaded. Each attempt
-took 25 to 40 minutes on 8 threads. Figures use placement parasitics.
+``make cts`` builds one tree from ``clk`` on the repaired placement of
+place-1, reads the SDC again with the tree built, so that the port budgets count
+from the registers' mean arrival, and repairs setup at SS and hold at SS and FF
+with both corners loaded. The stage took three attempts. The third took 38
+minutes on 8 threads, most of it in setup repair.
 
-Attempt 1. The register-file macros' ``wclk`` and ``rclk`` were taken off the
-clock during the build and hung on the nearest ungated register leaf. Those
-leaves then ran late: registers at 318.9 / 336.4 / 402.4 ps (min, mean, max) at
-SS, the macros 80 ps after the mean, and 8 port registers 66 ps from the mean
-against a limit of 55.6 ps. After repair, setup was -35.3 ps (TNS -4.46 ns) at SS
-and hold -26.2 ps at SS and -47.6 ps at FF, on the macro addresses from the west
-pins, 8 hold buffers deep. The AND of ``rst_n`` into ``issue_ready`` was moved
-beside its port and fed from a buffer of its own at ``rst_n``, which took that
-path from -47.7 ps (global-route parasitics, ``place-1``) to +142.5 ps.
+Reset into ``issue_ready``
+--------------------------
 
-Attempt 2. Each macro got a clock buffer of its own, fed from the net above the
-nearest free leaf: register skew 47.2 ps at SS, port registers within 29.7 ps of
-the mean, but the macros still 95 ps late at SS. Setup -24.7 ps, hold -35.9 ps at
-SS and -50.7 ps at FF. The run also showed 78 slew violations from single tie
-cells that synthesis left driving up to 216 pins.
+The AND of ``rst_n`` into ``issue_ready`` was placed 60 um into the core at the
+far end of the shared reset tree, and its output crossed back to the west pins
+through two buffers. The stage now moves the gate and its inverter next to the
+``issue_ready`` port buffer, removes the two buffers, and feeds the inverter from
+a buffer of its own on the ``rst_n`` port net (``rst_n_ready_buffer``). The
+branch is marked dont_touch, so repair leaves it alone::
 
-Attempt 3. Tie cells are split per load (``repair_tie_fanout``: 1,824 TIELO and
-384 TIEHI), and each macro buffer is moved up the ungated tree until its clock is
-10 ps ahead of the register mean at SS. Own clock report (``flow/clock_report.tcl``)::
+   rst_n (in)              316.4
+   rst_n_ready_buffer/Y    354.8
+   _5834_/Y (INVx2)        384.3
+   _5873_/Y (NOR2x1)       403.4
+   issue_ready (out)       433.5     slack 142.5 (MET), SS, ideal clock
 
-   corner ss: register clock pins 5378  min 318.9  mean 338.5  max 380.3  skew 61.4 ps
-              macro clock pins       6  min 318.0  mean 324.8  max 333.0  skew 15.0 ps
-              port registers worst 41.8 ps from the mean, limit 55.6 ps, 0 over
-   corner ff: register clock pins 5378  min 186.7  mean 199.8  max 227.0  skew 40.3 ps
-              port registers worst 27.2 ps from the mean, limit 55.6 ps, 0 over
+Macro clocks
+------------
+
+The tree builder puts the register files on a tree of their own, so their clock
+pins are taken off ``clk`` for the build. Hung straight on the nearest ungated
+leaf (attempt 1), the two pins of each macro and up to 48 um of wire made those
+leaves late, and eight registers came 66 ps from the mean at SS, over the 55.6 ps
+that sign-off allows. With a buffer of its own for each macro, fed from the net
+above the leaf (attempt 2), the registers were within 30 ps, but the macros still
+came 95 ps after the mean at SS and 52 ps at FF. Their inputs from the west pins
+(``load_*`` and the read addresses, hold time 50 ps) then needed more delay than
+their setup allows, and hold repair stopped at -50.7 ps with eight buffers in
+series on ``load_reg[1]``.
+
+Attempt 3 walks each macro buffer up the ungated tree until the macro's clock is
+10 ps ahead of the register mean at SS. All six ended on the delay chain in front
+of the register tree (``delaynet_31_clk`` or ``delaynet_32_clk``), at 329.9 to
+341.5 ps against a target of 342.0 ps. The same attempt gives every tie-cell load
+a tie cell of its own (1,824 TIELO and 384 TIEHI): single tie cells drove up to
+216 pins across the compressor tree, with 434 ps of slew against 320.
+
+Dummy loads are off, because the builder picks an SLVT inverter for them and
+then finds no master for it (CTS-0118). ``-balance_levels`` is obsolete in this
+OpenROAD. The builder balanced the gated branches with 33 delay buffers.
+
+Clock figures (``flow/clock_report.tcl``, placement parasitics)
+----------------------------------------------------------------
+
+::
+
+   corner ss, clk period 1111.0 ps
+     register clock pins     5378  min  318.9  mean  338.5  max  380.3  skew  61.4 ps
+     branch fma/gate_4.gate                           454 registers, mean  322.7 ps
+     branch free                                      573 registers, mean  368.6 ps
+     macro clock pins           6  min  318.0  mean  324.8  max  333.0  skew  15.0 ps
+     port registers 5378, worst 41.8 ps from the mean (regfile/live[37]_reg/CLK at 380.3), limit 55.6 ps, 0 over
+   corner ff, clk period 1111.0 ps
+     register clock pins     5378  min  186.7  mean  199.8  max  227.0  skew  40.3 ps
+     macro clock pins           6  min  187.2  mean  191.7  max  195.3  skew   8.1 ps
+     port registers 5378, worst 27.2 ps from the mean (regfile/live[37]_reg/CLK at 227.0), limit 55.6 ps, 0 over
+
+Every register counts as a port register here, because ``rst_n`` and the free
+``scan_en`` reach them all. The free-running registers sit 30 ps after the mean
+at SS, since the macro buffers load the top of their tree.
+
+Results
+-------
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Attempt 1
-     - Attempt 2
-     - Attempt 3
-   * - Setup WNS at SS (ps)
-     - -35.3
-     - -24.7
-     - -27.2
-   * - Setup TNS at SS (ns)
-     - -4.46
-     - -2.43
-     - -2.33
+     - place-1
+     - attempt 1
+     - attempt 2
+     - attempt 3
+   * - Setup WNS / TNS at SS (ps)
+     - -11.8 / -23.4 (ideal clock)
+     - -35.3 / -4,464
+     - -24.7 / -2,430
+     - -27.2 / -2,330
    * - Hold WNS at SS / FF (ps)
+     - +4.9
      - -26.2 / -47.6
      - -35.9 / -50.7
      - +23.3 / +4.5
-   * - Cells
+   * - Hold buffers added
+     - 319
+     - 99
+     - 252
+     - 2,216
+   * - Cells (with taps and ties)
+     - 78,460
      - 83,289
-     - 
+     - 83,044
      - 83,273
+   * - Cell area (um2)
+     - 10,664
+     - 11,170
+     - 11,147
+     - 11,131
 
-The worst setup path of attempt 3 starts at ``issue_valid`` (500 ps into the
-cycle) and ends in the hold queue's age matrix
-(``hold_queue/g_age_row[6].g_age_pair[17].first_reg``), -27.2 ps at SS. Before
-repair the worst paths were the clock-gate enables: the gates sit about 150 ps
-earlier in the tree than the registers that launch their enables, and the
-tree builder does not balance the gated branches against the free ones (branch
-means from 322.7 to 368.6 ps at SS). Not run yet: global and detailed routing,
-extraction and the sign-off timing.
+Most hold buffers of attempt 3 sit on scan paths between branches (the flow
+leaves ``scan_en`` free). SLVT is 2.4% of cells.
+
+Worst paths of attempt 3, placement parasitics::
+
+   setup ss  issue_valid (in) -> hold_queue/g_age_row[6].g_age_pair[17].first_reg   -27.3
+   setup ff  rst_n (in) -> issue_ready (out)                                          +208.4
+   hold  ss  issue_data[18] (in) -> hold_queue/slot_rd[10]_reg                        +23.2
+   hold  ff  divsqrt/wait_inject_reg -> divsqrt/busy_reg                              +4.5
+
+Not checked at this stage: the clock slew at TT (sign-off's 60 ps limit), and the
+skew with extracted parasitics.

@@ -47,3 +47,12 @@ says.
      - not run
      - 11,131
      - ``cts-1.rst``
+   * - grt-1
+     - global route and repair
+     - -64.3
+     - -2,123
+     - +8.0 (FF)
+     - 0
+     - not run
+     - 11,141
+     - ``grt-1.rst``

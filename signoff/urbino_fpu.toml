@@ -15,6 +15,12 @@ sdc = ["constraints/urbino_fpu.func.sdc"]
 name = "shift"
 sdc = ["constraints/urbino_fpu.shift.sdc"]
 
+# POWER
+# The functional workload gives the activity. The supply is fed over the block's M9 pins.
+[power]
+mode = "func"
+workload = "+test=workload"
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/fakeregfile_64x64.sv"]

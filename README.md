@@ -11,8 +11,8 @@ slow corner (SS, 0.63 V, 100 C), and the chip places eight copies.
 
 ![Placed layout](runs/layout.png)
 
-**Status: not signed off.** The design is placed, repaired and clock-tree
-synthesized at full size (83,273 cells after the tree, well above the planned
+**Status: not signed off.** The design is placed, clock-tree synthesized and
+globally routed at full size (83,273 cells after the tree, well above the planned
 50,000 with `HOLD_ENTRIES` at its smallest accepted value of 8). Routing, GDS
 and the full sign-off run are the next work. The RTL is not frozen yet. Layout figures come
 from run `place-1` (RTL and flow of commit b0588a3), bench figures from the
@@ -31,6 +31,8 @@ sign-off bench check on commit b154513.
 | Outline | 1.5 : 1 | 183.49 x 122.31 um core | `runs/place-1.rst` |
 | Setup and hold after the clock tree (placement parasitics) | met | setup -27.2 ps at SS; hold +23.3 ps at SS, +4.5 ps at FF | `runs/cts-1.rst` |
 | Port registers against the mean clock arrival | plan 30 ps; sign-off 5% (55.6 ps) | 41.8 ps at SS, 27.2 ps at FF: within sign-off, over the plan at SS | `runs/cts-1.rst` |
+| Setup and hold after global route (global-route parasitics) | met | setup -64.3 ps at SS (53 endpoints, FMA cycle 2); hold +23.9 ps at SS, +8.0 ps at FF | `runs/grt-1.rst` |
+| Routing overflow, signals on M1 to M7 | 0 | 0 (M7 4.1%, M6 21.9% used) | `runs/grt-1.rst` |
 | Setup and hold at SS and FF, extracted | met | not run yet | |
 | IR drop per rail | <= 3% | not run yet | |
 | DRC and LVS | clean | not run yet | |
@@ -66,16 +68,20 @@ and `mutants`; the host check of the arithmetic model; the four-state reset run
 in Icarus; the flow through placement, which stops on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an unconnected
 supply; `signoff run --early` on the placed database; and the floorplan and scan
-check. It takes about 21 minutes. `make dpl` alone runs the flow from a clean
+check. It takes about 24 minutes. `make dpl` alone runs the flow from a clean
 checkout to the repaired placement.
 
 ## Open items
 
-- The stages after the clock tree (`make grt route fill final gds views`) and
-  the full sign-off run (`make signoff`) are written but have not run, so setup
-  and hold with extracted parasitics, power, IR drop, DRC and LVS are
-  unmeasured. After the clock tree, setup misses by 27.2 ps at SS, on the
-  `issue_valid` input into the hold queue's age matrix.
+- Global routing has run; detailed routing, fill, final, GDS, views and the
+  full sign-off run (`make route fill final gds views signoff`) are written but
+  have not completed, so setup and hold with extracted parasitics, power, IR
+  drop, DRC and LVS are unmeasured.
+- With global-route parasitics setup misses by 64.3 ps at SS, all on the FMA's
+  multiplicand select of cycle 2 (55 logic levels from the opcode register plus
+  65 ps of clock skew). Sizing cannot close it: the opcode decode must move a
+  cycle earlier in the RTL, or the tree must stop delaying the free-running
+  registers. The RTL is therefore not frozen yet.
 - The design is about 80,000 placed cells against the planned 50,000, with
   `HOLD_ENTRIES` already at its smallest accepted value; the FMA datapath alone
   is 54,000 cells after synthesis.
