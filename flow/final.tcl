@@ -20,6 +20,7 @@ write_verilog -remove_cells $physical $build/final.v
 
 # PARASITICS
 # ASAP7 has one set of extraction rules, so both corners read the same SPEF.
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
 foreach corner {ss ff} {
@@ -43,7 +44,8 @@ report_design_area
 
 # IR DROP
 # The platform gives M8 and M9 no resistance, which stops the analysis (PSM-0021), so
-# they get the extraction rules' figures. The macros' 1.5 mW each is not in this power.
+# they get the extraction rules' figures. Activity here is the tool's default, not the
+# workload's, so the drop is a guide only.
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
 set_pdnsim_net_voltage -net VDD -voltage 0.63

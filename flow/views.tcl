@@ -2,6 +2,7 @@ set build $::env(BUILD)
 set corner $::env(CORNER)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
+source $platform/liberty_suppressions.tcl
 
 # LIBERTY
 # One corner a session: with both loaded, the fast model takes the slow clock-to-output.

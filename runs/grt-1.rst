@@ -76,6 +76,11 @@ RTL (decode the opcode a cycle earlier).
      - 2.4%
      - 2.8%
 
+``flow/check_floorplan.py`` passes on ``9_grt.odb`` (channel 20.15 um, no cell
+in a macro halo, 8 chains of 672 or 673 flops, every flop and clock gate on
+``scan_en``), so the tie cells, the reset branch and the macro clock buffers
+broke none of its rules.
+
 Detailed routing was started with setup still failing by 64 ps, because the
 time left allowed one detailed route only. Not checked here: the timing with
 extracted parasitics.

@@ -56,3 +56,12 @@ says.
      - not run
      - 11,141
      - ``grt-1.rst``
+   * - route-1
+     - detailed route, stopped (DRT-0255 at bank-1 macro pins)
+     - -
+     - -
+     - -
+     - 0
+     - 12,635 (first iteration, 70%)
+     - 11,141
+     - ``route-1.rst``

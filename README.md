@@ -73,9 +73,11 @@ checkout to the repaired placement.
 
 ## Open items
 
-- Global routing has run; detailed routing, fill, final, GDS, views and the
-  full sign-off run (`make route fill final gds views signoff`) are written but
-  have not completed, so setup and hold with extracted parasitics, power, IR
+- Global routing has run. Detailed routing stopped with DRT-0255 on nine nets
+  at the bank-1 macro pins, likely because the core grid's M5 straps sit in that
+  macro's halo 1 um from its pins (`runs/route-1.rst`). Fill, final, GDS, views
+  and the full sign-off run (`make fill final gds views signoff`) are written but
+  have not run, so setup and hold with extracted parasitics, power, IR
   drop, DRC and LVS are unmeasured.
 - With global-route parasitics setup misses by 64.3 ps at SS, all on the FMA's
   multiplicand select of cycle 2 (55 logic levels from the opcode register plus
