@@ -40,6 +40,7 @@ module fpu_control
   output logic               execute_fma,
   output logic               execute_divide,
   output logic [4:0]         execute_op,
+  output fma_class_t         execute_class,
   output logic               execute_fmt,
   output logic [2:0]         execute_rm,
   output logic [8:0]         execute_inject,
@@ -169,6 +170,7 @@ module fpu_control
   // Operation fields and its configuration snapshot
   always_ff @(posedge clock_2) begin
     execute_op <= op_1;
+    execute_class <= fma_decode(op_1);
     execute_fmt <= fmt_1;
     execute_rm <= rm_1;
     execute_inject <= config_q[8:0];

@@ -8,6 +8,7 @@ module fpu_fma
   input  logic        scan_en,
   input  logic        in_valid,
   input  logic [4:0]  in_op,
+  input  fma_class_t  in_class,
   input  logic        in_fmt,
   input  logic [2:0]  in_rm,
   input  logic [63:0] in_a,
@@ -108,8 +109,9 @@ module fpu_fma
   logic               c_nan;
   logic               c_snan;
 
+  // FCVTF reads a in the other format.
   fpu_fma_unpack unpack_a (
-    .fmt         ((in_op == OP_FCVTF) ? ~in_fmt : in_fmt),
+    .fmt         (in_fmt ^ in_class.convert),
     .value       (in_a),
     .sign        (a_sign),
     .exponent    (a_exponent),
@@ -172,7 +174,7 @@ module fpu_fma
   logic [63:0]        integer_magnitude;
 
   fpu_fma_operands operands (
-    .op                 (in_op),
+    .op_class           (in_class),
     .fmt                (in_fmt),
     .rm                 (in_rm),
     .a_value            (in_a),
@@ -613,7 +615,7 @@ module fpu_fma
     .addend_source      (addend_source),
     .normalize_amount   (normalize_amount),
     .inject             (in_inject),
-    .arithmetic         (in_op <= OP_FNMADD),
+    .arithmetic         (in_class.add | in_class.mul | in_class.fused),
     .has_addend         (has_addend),
     .dominant           (dominant),
     .effective_subtract (subtract),

@@ -2,7 +2,7 @@
 module fpu_fma_operands
   import fpu_pkg::*;
 (
-  input  logic [4:0]         op,
+  input  fma_class_t         op_class,
   input  logic               fmt,
   input  logic [2:0]         rm,
   input  logic [63:0]        a_value,
@@ -76,17 +76,17 @@ module fpu_fma_operands
   logic [52:0]        multiplicand_limited;
 
   // DECODE
-  assign is_add = (op == OP_FADD) | (op == OP_FSUB);
-  assign is_mul = (op == OP_FMUL);
-  assign is_fused = (op == OP_FMADD) | (op == OP_FMSUB) | (op == OP_FNMSUB) | (op == OP_FNMADD);
-  assign is_convert = (op == OP_FCVTF);
-  assign from_integer = (op == OP_FCVTIF);
-  assign to_integer = (op == OP_FCVTFI);
+  assign is_add = op_class.add;
+  assign is_mul = op_class.mul;
+  assign is_fused = op_class.fused;
+  assign is_convert = op_class.convert;
+  assign from_integer = op_class.from_integer;
+  assign to_integer = op_class.to_integer;
   assign unit_multiplier = is_add | is_convert;
   assign has_product = is_add | is_mul | is_fused | is_convert;
   assign has_addend = is_add | is_fused;
-  assign negate_product = (op == OP_FNMSUB) | (op == OP_FNMADD);
-  assign negate_addend = (op == OP_FSUB) | (op == OP_FMSUB) | (op == OP_FNMADD);
+  assign negate_product = op_class.negate_product;
+  assign negate_addend = op_class.negate_addend;
 
   // PRODUCT OPERANDS
   // FADD, FSUB and FCVTF multiply a by 1.0.

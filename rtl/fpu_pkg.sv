@@ -49,6 +49,33 @@ package fpu_pkg;
   localparam int ISSUE_W = 48;
   localparam int CFG_W   = 11;
 
+  // FMA CLASS DECODE
+  // Decoded in cycle 1 and registered beside the opcode, because the cycle-2 exponent difference and
+  // multiplicand select have no room for the opcode compare.
+  typedef struct packed {
+    logic add;              // FADD, FSUB
+    logic mul;
+    logic fused;            // FMADD to FNMADD
+    logic convert;          // FCVTF
+    logic from_integer;
+    logic to_integer;
+    logic negate_product;
+    logic negate_addend;
+  } fma_class_t;
+
+  function automatic fma_class_t fma_decode(input logic [4:0] op);
+    fma_class_t decoded;
+    decoded.add = (op == OP_FADD) | (op == OP_FSUB);
+    decoded.mul = (op == OP_FMUL);
+    decoded.fused = (op == OP_FMADD) | (op == OP_FMSUB) | (op == OP_FNMSUB) | (op == OP_FNMADD);
+    decoded.convert = (op == OP_FCVTF);
+    decoded.from_integer = (op == OP_FCVTIF);
+    decoded.to_integer = (op == OP_FCVTFI);
+    decoded.negate_product = (op == OP_FNMSUB) | (op == OP_FNMADD);
+    decoded.negate_addend = (op == OP_FSUB) | (op == OP_FMSUB) | (op == OP_FNMADD);
+    return decoded;
+  endfunction
+
   // LATENCIES
   localparam int FMA_LATENCY   = 8;
   localparam int DIV64_ITER    = 31;    // result cycle after the start cycle

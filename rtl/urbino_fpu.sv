@@ -52,6 +52,7 @@ module urbino_fpu
   logic               execute_fma;
   logic               execute_divide;
   logic [4:0]         execute_op;
+  fma_class_t         execute_class;
   logic               execute_fmt;
   logic [2:0]         execute_rm;
   logic [8:0]         execute_inject;
@@ -125,6 +126,7 @@ module urbino_fpu
     .execute_fma          (execute_fma),
     .execute_divide       (execute_divide),
     .execute_op           (execute_op),
+    .execute_class        (execute_class),
     .execute_fmt          (execute_fmt),
     .execute_rm           (execute_rm),
     .execute_inject       (execute_inject),
@@ -235,6 +237,7 @@ module urbino_fpu
     .scan_en     (scan_en),
     .in_valid    (execute_fma),
     .in_op       (execute_op),
+    .in_class    (execute_class),
     .in_fmt      (execute_fmt),
     .in_rm       (execute_rm),
     .in_a        (operand[0]),
