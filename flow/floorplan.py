@@ -73,9 +73,24 @@ grid_x = um(0.432)
 grid_y = um(2.16)
 stack = 3 * height + 2 * gap
 bottom = snap(core.yMin() + (core.dy() - stack) // 2, grid_y, core.yMin())
-columns = {0: (core.xMin(), "MY"), 1: (snap(core.xMin() + width + um(20), grid_x, core.xMin()), "R0")}
 rows = {"B": bottom, "A": bottom + height + gap, "C": bottom + 2 * (height + gap)}
 halo = um(2)
+
+# Bank 1's pins face west into its halo. The core grid's M5 strap pairs (pdn.tcl: pitch 5.4 um,
+# offset 0.3 um, 0.312 um a pair) must stay 2.5 um clear of that edge, because a pair inside the
+# halo left the router no way out of the pins (DRT-0255). Bank 1 steps east from the 20 um
+# channel until the nearest pair to its west is clear.
+strap_pitch = um(5.4)
+strap_offset = um(0.3)
+strap_span = um(0.312)
+clearance = um(2.5)
+bank1_x = snap(core.xMin() + width + um(20), grid_x, core.xMin())
+while True:
+    strap_end = core.xMin() + strap_offset + ((bank1_x - core.xMin() - strap_offset) // strap_pitch) * strap_pitch + strap_span
+    if bank1_x - strap_end >= clearance:
+        break
+    bank1_x += grid_x
+columns = {0: (core.xMin(), "MY"), 1: (bank1_x, "R0")}
 for (bank, copy), inst in sorted(macros.items()):
     x, orient = columns[bank]
     inst.setOrient(orient)
