@@ -10,7 +10,7 @@ export BUILD RTL ABC_DELAY NUM_THREADS
 SHELL       = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn scan place stitch dpl repair cts clock_report grt route fill final gds views signoff check clean FORCE
+.PHONY: synth floorplan pdn scan place stitch dpl repair cts clock_report grt route eco fill final gds views signoff check clean FORCE
 
 OPENROAD = openroad -exit -no_splash -threads $(NUM_THREADS)
 ODB_PY   = openroad -python -exit -threads $(NUM_THREADS)
@@ -41,6 +41,7 @@ $(eval $(call stamp,cts,flow/cts.tcl $(SETUP)))
 $(eval $(call stamp,clock_report,flow/clock_report.tcl $(SETUP)))
 $(eval $(call stamp,grt,flow/grt.tcl $(SETUP)))
 $(eval $(call stamp,route,flow/route.tcl $(SETUP)))
+$(eval $(call stamp,eco,flow/eco.tcl $(SETUP)))
 $(eval $(call stamp,fill,flow/fill.tcl $(SETUP)))
 $(eval $(call stamp,final,flow/final.tcl $(SETUP)))
 $(eval $(call stamp,gds,$(PLATFORM)/KLayout/asap7.lyt,GDS_ALLOW_EMPTY=$(GDS_ALLOW_EMPTY)))
@@ -96,8 +97,13 @@ route: $(BUILD)/10_route.odb
 $(BUILD)/10_route.odb: $(BUILD)/9_grt.odb $(BUILD)/stamps/route
 	$(OPENROAD) flow/route.tcl $(LOG)
 
+eco: $(BUILD)/10_eco.odb
+$(BUILD)/10_eco.odb: $(BUILD)/10_route.odb $(BUILD)/stamps/eco
+	$(OPENROAD) flow/eco.tcl $(LOG)
+	python3 flow/slvt_share.py $@
+
 fill: $(BUILD)/11_fill.odb
-$(BUILD)/11_fill.odb: $(BUILD)/10_route.odb $(BUILD)/stamps/fill
+$(BUILD)/11_fill.odb: $(BUILD)/10_eco.odb $(BUILD)/stamps/fill
 	$(OPENROAD) flow/fill.tcl $(LOG)
 
 final: $(BUILD)/final.odb
