@@ -335,6 +335,20 @@ case had caught it before. ``arith`` now rounds up into 2^64 in binary32 and
 catches all 30 mutants of the full draw and 17 of 20 control mutants, and the
 three left are the equivalent ones above.
 
+The decode of the FMA class in cycle 1 changed the text of ``fpu_fma_operands``
+and so the draw. On that RTL the check again catches 30 of 30 and 17 of 20. The
+injection-offset mutant is no longer drawn, and a new one survives in the full
+draw, which we argue is equivalent but have not proved:
+
+* ``has_product & ~a_exp_zero`` stuck at 1 in ``swap`` makes a swap whenever
+  the second factor has a zero exponent field. It differs from the design only
+  when both factors have zero exponent fields, or when the operation has no
+  product. In the first case the other factor is normalized instead, and the
+  normalize amount, the exponent sum and the residue of the multiplicand follow
+  the swap, so the product, its sticky bit and its predicted residue are the
+  same. In the second case the multiplier is zero either way, so the product
+  and its residue are zero.
+
 Running
 -------
 
