@@ -336,9 +336,11 @@ catches all 30 mutants of the full draw and 17 of 20 control mutants, and the
 three left are the equivalent ones above.
 
 The decode of the FMA class in cycle 1 changed the text of ``fpu_fma_operands``
-and so the draw. On that RTL the check again catches 30 of 30 and 17 of 20. The
-injection-offset mutant is no longer drawn, and a new one survives in the full
-draw, which we argue is equivalent but have not proved:
+and so the draw. On that RTL the check catches 29 of 30 mutants of the full
+draw and 18 of 20 control mutants, one more of which the tool proved
+equivalent. The two ``first`` survivors remain, the injection-offset mutant is
+no longer drawn, and a new one survives in the full draw, which we argue is
+equivalent but have not proved:
 
 * ``has_product & ~a_exp_zero`` stuck at 1 in ``swap`` makes a swap whenever
   the second factor has a zero exponent field. It differs from the design only
