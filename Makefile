@@ -10,7 +10,7 @@ export BUILD RTL ABC_DELAY NUM_THREADS
 SHELL       = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn scan place stitch dpl repair cts clock_report grt route eco fill final gds views signoff check clean FORCE
+.PHONY: synth floorplan pdn scan place stitch dpl repair cts clock_report grt route eco fill final gds views signoff pictures check clean FORCE
 
 OPENROAD = openroad -exit -no_splash -threads $(NUM_THREADS)
 ODB_PY   = openroad -python -exit -threads $(NUM_THREADS)
@@ -161,6 +161,15 @@ signoff: $(BUILD)/final.odb $(BUILD)/final.gds views $(BUILD)/reports/final_cloc
 
 $(BUILD)/reports/final_clock.rpt: $(BUILD)/final.odb $(BUILD)/final.spef $(BUILD)/stamps/clock_report
 	DATABASE=$< SPEF=$(BUILD)/final.spef $(OPENROAD) flow/clock_report.tcl | tee $@
+
+# PICTURES
+# The routing heat map exists only in a GUI session, which runs without a display here.
+pictures: $(BUILD)/reports/9_grt_congestion.png $(BUILD)/reports/final_layout.png
+$(BUILD)/reports/9_grt_congestion.png: $(BUILD)/9_grt.odb flow/congestion.tcl flow/congestion_png.py
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -threads $(NUM_THREADS) flow/congestion.tcl $(LOG)
+	python3 flow/congestion_png.py $(BUILD)/reports/9_grt_congestion.csv $@
+$(BUILD)/reports/final_layout.png: $(BUILD)/final.def flow/layout_png.py
+	python3 flow/layout_png.py $< $@
 
 # CHECKS
 check: $(BUILD)/6_stitch.odb
