@@ -233,7 +233,10 @@ because the design came out at about 80,000 cells rather than 50,000.
        facing east, and bank 1 about 20 um further east with its pins facing
        west, so both face one channel, which holds the load register, the
        live-value bits and the bank-1 write registers. Rows from north to south
-       hold copies C, A and B.
+       hold copies C, A and B. Bank 1 stands where the nearest core M5 strap
+       pair to its west is at least 2.5 um from its pins (x = 32.40 um, a
+       21.9 um channel), because a pair inside its halo blocked the router's
+       way out of the pins.
    * - Operand stage
      - Hold queue, forwarding select, operand registers, control next to the issue
        pins.
@@ -256,10 +259,21 @@ M8 and M9 carry the core's power, and the block's supply pins are on M9.
 Power
 -----
 
-The grid has the stock M1 rails, M5 and M6 straps, and M8 and M9 straps fed from
-the block's M9 supply pins. Static drop is held to 3% of the supply on each rail,
-with 1.5 mW counted for each macro (an estimate, since the macro model has no
-power data of its own).
+The grid has the stock M1 and M2 rails, M5 and M6 straps on a 5.4 um pitch, M7
+and M8 straps on a 10.8 um pitch, and M9 straps on a 21.6 um pitch that are the
+block's supply pins. Static drop is held to 3% of the supply on each rail, with
+1.5 mW counted for each macro (an estimate, since the macro model has no power
+data of its own).
+
+The macros draw their current through M4 pins under the M5 straps. With only
+the core's straps, one M5 pair crossed each macro and the current then ran
+sideways along M6 to the next M7 strap. A static analysis at TT with an activity
+of 0.1 (31 mW in all) gave 3.5% on both rails at the bank-1 pins. Each macro now
+has six M5 pairs of its own, kept 1.2 um clear of its pin edge, and two M7 pairs
+down to M8, and the core's M7 and M8 pitch was halved. The same analysis then
+gave 1.44% on VDD and 1.47% on VSS, with the worst point at a cluster of clock
+buffers rather than at a macro. These are estimates, because the macro power is
+assumed and the activity is not the workload's.
 
 Implementation choices
 ----------------------
