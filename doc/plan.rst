@@ -234,9 +234,10 @@ because the design came out at about 80,000 cells rather than 50,000.
        west, so both face one channel, which holds the load register, the
        live-value bits and the bank-1 write registers. Rows from north to south
        hold copies C, A and B. Bank 1 stands where the nearest core M5 strap
-       pair to its west is at least 2.5 um from its pins (x = 32.40 um, a
-       21.9 um channel), because a pair inside its halo blocked the router's
-       way out of the pins.
+       pair to its west is at least 2.5 um from its pins, and where its pin
+       column lies midway between two M5 tracks, as bank 0's does, because the
+       detailed router stopped at bank-1 pins that had an M5 track across them
+       (x = 32.424 um, a 21.9 um channel).
    * - Operand stage
      - Hold queue, forwarding select, operand registers, control next to the issue
        pins.

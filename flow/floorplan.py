@@ -76,10 +76,9 @@ bottom = snap(core.yMin() + (core.dy() - stack) // 2, grid_y, core.yMin())
 rows = {"B": bottom, "A": bottom + height + gap, "C": bottom + 2 * (height + gap)}
 halo = um(2)
 
-# Bank 1's pins face west into its halo. The core grid's M5 strap pairs (pdn.tcl: pitch 5.4 um,
-# offset 0.3 um, 0.312 um a pair) must stay 2.5 um clear of that edge, because a pair inside the
-# halo left the router no way out of the pins (DRT-0255). Bank 1 steps east from the 20 um
-# channel until the nearest pair to its west is clear.
+# Bank 1's pins face west into its halo. Its escape is kept free of supply wires, as bank 0's
+# is: bank 1 steps east from the 20 um channel until the nearest core M5 strap pair to its west
+# (pdn.tcl: pitch 5.4 um, offset 0.3 um, 0.312 um a pair) is 2.5 um clear of the pin edge.
 strap_pitch = um(5.4)
 strap_offset = um(0.3)
 strap_span = um(0.312)
@@ -90,6 +89,15 @@ while True:
     if bank1_x - strap_end >= clearance:
         break
     bank1_x += grid_x
+
+# The pins are 24 nm squares under the macro's M3 obstruction, 96 nm apart, so they are
+# reached on M4 from the side. Two routes with an M5 track across bank 1's pin column stopped
+# with DRT-0255 at those pins, while bank 0, with no track over its pins, routed. Bank 1
+# moves east by part of a pitch until the column lies midway between two M5 tracks.
+m5_origin, m5_count, m5_step = block.findTrackGrid(db_tech.findLayer("M5")).getGridPatternX(0)
+pin_width = min(box.xMax() - box.xMin() for mterm in macros[(1, "A")].getMaster().getMTerms()
+                if mterm.getSigType() == "SIGNAL" for mpin in mterm.getMPins() for box in mpin.getGeometry())
+bank1_x += ((m5_step - pin_width) // 2 - (bank1_x - m5_origin)) % m5_step
 columns = {0: (core.xMin(), "MY"), 1: (bank1_x, "R0")}
 for (bank, copy), inst in sorted(macros.items()):
     x, orient = columns[bank]
