@@ -56,6 +56,7 @@ module fpu_hold_queue #(
   logic [1:0]            head_ready;
   logic [1:0]            head_writes;
   logic [4:0]            head_rd [2];
+  logic [63:0]           head_data [2];
   logic [1:0]            thread_present;
   logic                  none_retired;
   logic                  none_discarded;
@@ -122,8 +123,10 @@ module fpu_hold_queue #(
       head_ready[t] = |(oldest[t] & filled);
       head_writes[t] = |(oldest[t] & filled & slot_writes_rd);
       head_rd[t] = '0;
+      head_data[t] = '0;
       for (int i = 0; i < HOLD_SLOTS; i++) begin
         head_rd[t] = head_rd[t] | ({5{oldest[t][i]}} & slot_rd[i]);
+        head_data[t] = head_data[t] | ({64{oldest[t][i]}} & slot_data[i]);
       end
     end
   end
@@ -132,13 +135,7 @@ module fpu_hold_queue #(
   assign retire = head & filled & {HOLD_SLOTS{complete_active}};
   assign write_valid = complete_active & head_writes[complete_thread];
   assign write_address = {complete_thread, head_rd[complete_thread]};
-
-  always_comb begin
-    write_data = '0;
-    for (int i = 0; i < HOLD_SLOTS; i++) begin
-      write_data = write_data | ({64{head[i]}} & slot_data[i]);
-    end
-  end
+  assign write_data = head_data[complete_thread];
 
   // SLOT STATE
   always_comb begin
