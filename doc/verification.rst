@@ -419,9 +419,11 @@ Each was run once on a bad input to see it fail.
      - two swapped stages of chain 2 (64 flop mismatches) and one ``SI`` tied
        low, exit 1 both times
    * - ``flow/check_floorplan.py``
-     - outline, utilization, macro places and orientation, pin sides, routing
-       layers, chains from ``scan_in`` to ``scan_out``
-     - the unstitched database ``4_scan.odb``: 9 failures, exit 1
+     - frozen outline, utilization, macro places and orientation, pin sides,
+       routing layers, chains from ``scan_in`` to ``scan_out``
+     - the unstitched database ``4_scan.odb``: 9 failures, exit 1; a
+       global-route database of the outline before freeze (187.812 x
+       126.630 um): outline and utilization failed, exit 1
    * - ``flow/slvt_share.py``
      - SLVT at most 25% of cells
      - a file that is not a netlist: exit 1

@@ -6,6 +6,7 @@ import tomllib
 
 import odb
 
+DIE = (188.622, 127.17)             # frozen outline, um
 UTILIZATION = (45.0, 47.5)
 ASPECT = (1.45, 1.55)
 CHANNEL = (18.0, 22.0)
@@ -84,6 +85,8 @@ utilization = 100.0 * area / plan_core.area()
 check(UTILIZATION[0] <= utilization <= UTILIZATION[1], f"utilization at floorplan {utilization:.1f}%")
 aspect = core.dx() / core.dy()
 check(ASPECT[0] <= aspect <= ASPECT[1], f"core {core.dx() / dbu:.2f} x {core.dy() / dbu:.2f} um, aspect {aspect:.3f}")
+check(round(die.dx() / dbu, 3) == DIE[0] and round(die.dy() / dbu, 3) == DIE[1],
+      f"die {die.dx() / dbu:.3f} x {die.dy() / dbu:.3f} um, frozen outline {DIE[0]} x {DIE[1]} um")
 corners = lambda r: (r.xMin(), r.yMin(), r.xMax(), r.yMax())
 check(corners(core) == corners(plan_core), "placed core equals the floorplan's")
 

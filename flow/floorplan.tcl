@@ -17,19 +17,20 @@ read_constraints
 check_constraints
 
 # OUTLINE
-# The core is 1.5 times as wide as tall and starts at 46% of cells and macros, in whole
-# rows and sites. The margin is 2.16 um, where rows and M4 tracks meet, so macros placed
-# on that pitch from the core corner keep their pins on track.
+# The outline is frozen with the RTL. It was sized for the frozen RTL at 46% of cells and
+# macros, 1.5 times as wide as tall, in whole rows (0.27 um) and sites (0.054 um). The margin
+# is 2.16 um, where rows and M4 tracks meet, so macros placed on that pitch from the core
+# corner keep their pins on track.
+set width 184.302
+set height 122.85
+set margin 2.16
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set height [expr {round(sqrt($area / 0.46 / 1.5) / 0.27) * 0.27}]
-set width [expr {round(1.5 * $height / 0.054) * 0.054}]
-set margin 2.16
-puts "cells and macros [format %.0f $area] um2, core [format %.2f $width] x [format %.2f $height] um"
+puts "cells and macros [format %.0f $area] um2, core [format %.2f $width] x [format %.2f $height] um, [format %.1f [expr {100.0 * $area / $width / $height}]]%"
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] \
