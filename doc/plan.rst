@@ -215,12 +215,14 @@ Floorplan
 
 The outline is a rectangle 1.5 times as wide as it is tall, which fits the
 core's slot between the issue unit on the west and the completion and store
-logic on the east. Data flows west to east. The core is sized at synthesis for
-a starting utilization of 46%, and is fixed at RTL freeze. With ``HOLD_ENTRIES``
-at 8, synthesis gives 10,316 um2 of cells and macros, so the core needs
-10,316 / 0.46 = 22,430 um2, which at 1.5 : 1 is 183.5 x 122.3 um (run
-``place-1``). That is 38% more area than the first estimate of 156 x 104 um,
-because the design came out at about 80,000 cells rather than 50,000.
+logic on the east. Data flows west to east. The core was sized at synthesis for
+a starting utilization of 46%, and is fixed since RTL freeze. With
+``HOLD_ENTRIES`` at 8, the frozen RTL synthesizes to 10,431 um2 of cells and
+macros, so the core needs 10,431 / 0.46 = 22,676 um2, which at 1.5 : 1 in whole
+rows and sites is 184.302 x 122.850 um. With a 2.16 um margin the die is
+188.622 x 127.170 um. That is 40% more area than the first estimate of
+156 x 104 um, because the design came out at about 84,000 cells rather than
+50,000.
 
 .. list-table::
    :header-rows: 1

@@ -8,6 +8,10 @@ uncertainty. Before the clock tree the clock is ideal, and before routing the
 wires are estimated from placement or from global routing, as the stage column
 says.
 
+The RTL and the outline are frozen from commit ``ad75b20`` on (RTL of 19d40bb): die
+188.622 x 127.170 um (23,987 um2), core 184.302 x 122.850 um. Runs before it
+used the core of 183.49 x 122.31 um sized from the earlier synthesis.
+
 .. list-table::
    :header-rows: 1
 
@@ -65,3 +69,48 @@ says.
      - 12,635 (first iteration, 70%)
      - 11,141
      - ``route-1.rst``
+   * - place-2
+     - detailed placement and repair (class decode, new grid)
+     - -6.3
+     - -10.1
+     - +5.1
+     -
+     - not run
+     - 10,679
+     - ``place-2.rst``
+   * - cts-2
+     - clock tree and repair
+     - +0.8
+     - 0
+     - +5.4 (FF)
+     -
+     - not run
+     - 11,136
+     - ``cts-2.rst``
+   * - grt-2
+     - global route and repair
+     - +0.3
+     - 0
+     - +8.0 (FF)
+     - 0
+     - not run
+     - 11,146
+     - ``grt-2.rst``
+   * - route-2
+     - detailed route, stopped (DRT-0255 at bank-1 pins, M5 track across them)
+     - -
+     - -
+     - -
+     - 0
+     - 0 at 20% of the first iteration
+     - 11,146
+     - ``route-2.rst``
+   * - grt-3
+     - global route and repair (bank 1 off the M5 tracks); tree stage -40.0 ps
+     - -1.1
+     - -2.6
+     - -1.4 (FF)
+     - 0
+     - not run
+     - 11,077
+     - ``grt-3.rst``

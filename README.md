@@ -11,31 +11,55 @@ slow corner (SS, 0.63 V, 100 C), and the chip places eight copies.
 
 ![Placed layout](runs/layout.png)
 
-**Status: not signed off.** The design is placed, clock-tree synthesized and
-globally routed at full size (83,273 cells after the tree, well above the planned
-50,000 with `HOLD_ENTRIES` at its smallest accepted value of 8). Routing, GDS
-and the full sign-off run are the next work. The RTL is not frozen yet. Layout figures come
-from run `place-1` (RTL and flow of commit b0588a3), bench figures from the
-sign-off bench check on commit b154513.
+**Status: not signed off.** The RTL is frozen, with the outline below. The
+design is placed, clock-tree synthesized and globally routed at full size
+(about 83,000 cells, well above the planned 50,000 with `HOLD_ENTRIES` at its
+smallest accepted value of 8). Detailed routing, GDS and the full sign-off run
+have not completed yet, so every layout check of the sign-off stands open in
+`signoff/pending`. Layout figures come from the runs named in the table, bench
+figures from the sign-off bench check on the frozen RTL.
+
+## RTL freeze
+
+The RTL is frozen at commit 19d40bb and the outline at ad75b20:
+
+| Outline | Width | Height | Area |
+|---|---|---|---|
+| Die | 188.622 um | 127.170 um | 23,987 um2 |
+| Core | 184.302 um | 122.850 um | 22,641 um2 |
+
+The core was sized for the frozen RTL at 46% of cells and macros, 1.5 : 1, and
+`flow/floorplan.tcl` now fixes it. Any later RTL change needs a reason from a
+report, a review or a failing test. The last changes before the freeze came
+from timing reports: the FMA class is decoded a cycle early (`runs/place-2.rst`)
+and the hold queue forms both threads' head data ahead of the completion inputs
+(`runs/grt-3.rst`).
+
+## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 900 MHz, setup WNS >= 0 at SS | -11.8 ps at repaired placement (SS, 5% OCV, 35 ps uncertainty, placement parasitics, ideal clock) | `runs/place-1.rst` |
+| Clock | 900 MHz, setup WNS >= 0 at SS | +0.3 ps at global route (SS, 5% OCV, 35 ps uncertainty, global-route parasitics); not yet extracted | `runs/grt-2.rst` |
+| Hold | met at SS and FF | +18.4 ps at SS, +8.0 ps at FF at global route | `runs/grt-2.rst` |
 | FMA latency, issue to east port | <= 8 cycles | 8 | bench `workload` |
 | Forwarding from the final stage and the hold queue | no added cycle | dependents at distance 7 and 8 pass | bench `forward` |
 | Residue error after its result | <= 3 cycles | 2 | bench `config`, `workload` |
 | Binary64 divide and square root | <= 36 cycles | 34 | bench `divsqrt` |
 | Sustained throughput with `HOLD_ENTRIES` results waiting | 1 op/cycle | 1.000 | bench `workload` |
-| SLVT share | <= 25% of cells | 2.0% | `runs/place-1.rst` |
-| Starting utilization | 46% | 46.0% (46.3% with taps) | `runs/place-1.rst` |
-| Outline | 1.5 : 1 | 183.49 x 122.31 um core | `runs/place-1.rst` |
-| Setup and hold after the clock tree (placement parasitics) | met | setup -27.2 ps at SS; hold +23.3 ps at SS, +4.5 ps at FF | `runs/cts-1.rst` |
-| Port registers against the mean clock arrival | plan 30 ps; sign-off 5% (55.6 ps) | 41.8 ps at SS, 27.2 ps at FF: within sign-off, over the plan at SS | `runs/cts-1.rst` |
-| Setup and hold after global route (global-route parasitics) | met | setup -64.3 ps at SS (53 endpoints, FMA cycle 2); hold +23.9 ps at SS, +8.0 ps at FF | `runs/grt-1.rst` |
-| Routing overflow, signals on M1 to M7 | 0 | 0 (M7 4.1%, M6 21.9% used) | `runs/grt-1.rst` |
+| SLVT share | <= 25% of cells | 2.2% | `runs/grt-2.rst` |
+| Starting utilization | 46% | 46.4% with taps (frozen outline) | `runs/grt-3.rst` |
+| Outline | 1.5 : 1 | core 184.302 x 122.850 um, 1.500 | frozen |
+| Port registers against the mean clock arrival | plan 30 ps; sign-off 5% (55.6 ps) | 52.1 ps at SS, 31.2 ps at FF (placement parasitics): within sign-off, over the plan | `runs/grt-3.rst` |
+| Routing overflow, signals on M1 to M7 | 0 | 0 (M7 3.7%, M6 21.3% used) | `runs/grt-3.rst` |
+| IR drop per rail | <= 3% | estimate 1.44% VDD, 1.47% VSS (TT, 0.1 activity, 1.5 mW a macro, on a clock-tree database) | `doc/plan.rst`, Power |
 | Setup and hold at SS and FF, extracted | met | not run yet | |
-| IR drop per rail | <= 3% | not run yet | |
 | DRC and LVS | clean | not run yet | |
+
+The grt-2 database (RTL before the hold-queue change, bank 1 on an M5 track)
+met setup and hold at global route. Its detailed route stopped at the bank-1
+pins (`runs/route-2.rst`). The grt-3 database, with bank 1 moved off the
+track, missed setup by 1.1 ps at SS and hold by 1.4 ps at FF at global route
+(`runs/grt-3.rst`).
 
 ## Contents
 
@@ -45,10 +69,10 @@ sign-off bench check on commit b154513.
 | `tb/`, `tests/cases/` | top-level testbench and its generated vector files |
 | `model/` | bit-exact arithmetic, cycle-accurate port model, case generator |
 | `constraints/` | SDC for the functional and scan-shift modes |
-| `flow/`, `Makefile` | synthesis, floorplan, power grid, scan, placement, clock tree and later stages |
+| `flow/`, `Makefile` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, ECO, fill, final views |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | plan, interface, design review, verification |
-| `runs/` | runs table, run records, layout picture |
+| `runs/` | runs table, run records, layout and congestion pictures |
 
 ## Tools
 
@@ -64,28 +88,39 @@ Python 3, with the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 ```
 
 This is `make ci`: the sign-off checks `lock`, `design`, `bench`, `coverage`
-and `mutants`; the host check of the arithmetic model; the four-state reset run
-in Icarus; the flow through placement, which stops on an unconstrained
-endpoint, a constraint that matches nothing, an illegal macro or an unconnected
-supply; `signoff run --early` on the placed database; and the floorplan and scan
-check. It takes about 24 minutes. `make dpl` alone runs the flow from a clean
-checkout to the repaired placement.
+(90% of lines and branches, no exclusion) and `mutants`; the host check of the
+arithmetic model; the four-state reset run in Icarus; the flow through
+placement, which stops on an unconstrained endpoint, a constraint that matches
+nothing, an illegal macro or an unconnected supply; `signoff run --early` on
+the placed database; and the floorplan and scan check. It takes about 22
+minutes.
+
+## Build
+
+`make signoff` rebuilds the block from a clean checkout to GDS and the hand-off
+views, runs `signoff run signoff/urbino_fpu.toml` in full, and then the
+project's own checks on the final layout: the SLVT share, the floorplan check
+(outline, utilization, pin sides, keep-outs, chains), the four-state reset run
+and the scan shift simulation. `make pictures` draws the congestion map of the
+global route and the final layout. Each stage saves its database under
+`build/urbino_fpu`, and a stage runs again only when the content of its
+scripts or inputs changes. Detailed routing takes about two hours on 8 threads.
 
 ## Open items
 
-- Global routing has run. Detailed routing stopped with DRT-0255 on nine nets
-  at the bank-1 macro pins, likely because the core grid's M5 straps sit in that
-  macro's halo 1 um from its pins (`runs/route-1.rst`). Fill, final, GDS, views
-  and the full sign-off run (`make fill final gds views signoff`) are written but
-  have not run, so setup and hold with extracted parasitics, power, IR
-  drop, DRC and LVS are unmeasured.
-- With global-route parasitics setup misses by 64.3 ps at SS, all on the FMA's
-  multiplicand select of cycle 2 (55 logic levels from the opcode register plus
-  65 ps of clock skew). Sizing cannot close it: the opcode decode must move a
-  cycle earlier in the RTL, or the tree must stop delaying the free-running
-  registers. The RTL is therefore not frozen yet.
-- The design is about 80,000 placed cells against the planned 50,000, with
-  `HOLD_ENTRIES` already at its smallest accepted value; the FMA datapath alone
-  is 54,000 cells after synthesis.
-- Three surviving mutants are argued equivalent in `doc/verification.rst`; one
-  of those arguments rests on reading the RTL, since its proof did not finish.
+- Detailed routing has not completed. Two runs stopped with DRT-0255 at the
+  bank-1 macro pins. The second showed that the cause was not the supply strap
+  in the halo but an M5 track across bank 1's pin column, and bank 1 now sits
+  midway between two M5 tracks. A scratch route of the grt-2 database with only
+  that move passed the point where both runs had stopped (`runs/route-2.rst`).
+  The full sign-off run, GDS, DRC, LVS, extracted timing, power and IR drop
+  wait for it (`signoff/pending`).
+- The free-running registers reach their clock about 40 ps after the mean at
+  SS in every tree built so far, so the port registers stand within 3.5 ps of
+  the sign-off limit and over the plan's 30 ps. The gated and free branches of
+  the tree need balancing.
+- The design is about 84,000 cells after synthesis against the planned 50,000,
+  with `HOLD_ENTRIES` already at its smallest accepted value; the FMA datapath
+  alone is 54,000 cells.
+- Three surviving mutants are argued equivalent in `doc/verification.rst`. One
+  of those arguments rests on reading the RTL, since no proof was finished.
