@@ -114,3 +114,21 @@ used the core of 183.49 x 122.31 um sized from the earlier synthesis.
      - not run
      - 11,077
      - ``grt-3.rst``
+   * - route-3
+     - scratch detailed route of grt-2 with bank 1 moved 24 nm; stopped in iteration 3
+     - -
+     - -
+     - -
+     - 0
+     - 8,583 after iteration 2
+     - 11,146
+     - ``route-3.rst``
+   * - grt-4
+     - frozen RTL and outline; tree +0.5 ps; global-route repair stopped unfinished
+     - -42.8 (before repair)
+     - -3,676
+     - -0.4 (before repair)
+     - 0
+     - not run
+     - 11,215
+     - ``grt-4.rst``

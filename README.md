@@ -11,9 +11,12 @@ slow corner (SS, 0.63 V, 100 C), and the chip places eight copies.
 
 ![Placed layout](runs/layout.png)
 
+The picture shows the repaired placement of run grt-4 at the frozen outline,
+with the six register-file macros on the west side.
+
 **Status: not signed off.** The RTL is frozen, with the outline below. The
-design is placed, clock-tree synthesized and globally routed at full size
-(about 83,000 cells, well above the planned 50,000 with `HOLD_ENTRIES` at its
+design is placed and clock-tree synthesized at full size (about 84,000 cells
+after synthesis, well above the planned 50,000 with `HOLD_ENTRIES` at its
 smallest accepted value of 8). Detailed routing, GDS and the full sign-off run
 have not completed yet, so every layout check of the sign-off stands open in
 `signoff/pending`. Layout figures come from the runs named in the table, bench
@@ -39,27 +42,21 @@ and the hold queue forms both threads' head data ahead of the completion inputs
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 900 MHz, setup WNS >= 0 at SS | +0.3 ps at global route (SS, 5% OCV, 35 ps uncertainty, global-route parasitics); not yet extracted | `runs/grt-2.rst` |
-| Hold | met at SS and FF | +18.4 ps at SS, +8.0 ps at FF at global route | `runs/grt-2.rst` |
+| Clock | 900 MHz, setup WNS >= 0 at SS | frozen RTL: +0.5 ps after the clock tree (SS, 5% OCV, 35 ps uncertainty, placement parasitics); -42.8 ps at global route before repair, repair not finished. Earlier RTL: +0.3 ps after global-route repair. Not yet extracted | `runs/grt-4.rst`, `runs/grt-2.rst` |
+| Hold | met at SS and FF | frozen RTL: +20.2 ps at SS, +4.8 ps at FF after the clock tree | `runs/grt-4.rst` |
 | FMA latency, issue to east port | <= 8 cycles | 8 | bench `workload` |
 | Forwarding from the final stage and the hold queue | no added cycle | dependents at distance 7 and 8 pass | bench `forward` |
 | Residue error after its result | <= 3 cycles | 2 | bench `config`, `workload` |
 | Binary64 divide and square root | <= 36 cycles | 34 | bench `divsqrt` |
 | Sustained throughput with `HOLD_ENTRIES` results waiting | 1 op/cycle | 1.000 | bench `workload` |
-| SLVT share | <= 25% of cells | 2.2% | `runs/grt-2.rst` |
-| Starting utilization | 46% | 46.4% with taps (frozen outline) | `runs/grt-3.rst` |
+| SLVT share | <= 25% of cells | 0.5% after the clock tree | `runs/grt-4.rst` |
+| Starting utilization | 46% | 46.4% with taps | `runs/grt-4.rst` |
 | Outline | 1.5 : 1 | core 184.302 x 122.850 um, 1.500 | frozen |
-| Port registers against the mean clock arrival | plan 30 ps; sign-off 5% (55.6 ps) | 52.1 ps at SS, 31.2 ps at FF (placement parasitics): within sign-off, over the plan | `runs/grt-3.rst` |
-| Routing overflow, signals on M1 to M7 | 0 | 0 (M7 3.7%, M6 21.3% used) | `runs/grt-3.rst` |
+| Port registers against the mean clock arrival | plan 30 ps; sign-off 5% (55.6 ps) | 55.1 ps at SS, 37.7 ps at FF (placement parasitics): within sign-off by 0.5 ps, over the plan | `runs/grt-4.rst` |
+| Routing overflow, signals on M1 to M7 | 0 | 0 in the first global route (M7 5.4%, M6 23.8% used) | `runs/grt-4.rst` |
 | IR drop per rail | <= 3% | estimate 1.44% VDD, 1.47% VSS (TT, 0.1 activity, 1.5 mW a macro, on a clock-tree database) | `doc/plan.rst`, Power |
 | Setup and hold at SS and FF, extracted | met | not run yet | |
 | DRC and LVS | clean | not run yet | |
-
-The grt-2 database (RTL before the hold-queue change, bank 1 on an M5 track)
-met setup and hold at global route. Its detailed route stopped at the bank-1
-pins (`runs/route-2.rst`). The grt-3 database, with bank 1 moved off the
-track, missed setup by 1.1 ps at SS and hold by 1.4 ps at FF at global route
-(`runs/grt-3.rst`).
 
 ## Contents
 
@@ -104,21 +101,25 @@ project's own checks on the final layout: the SLVT share, the floorplan check
 and the scan shift simulation. `make pictures` draws the congestion map of the
 global route and the final layout. Each stage saves its database under
 `build/urbino_fpu`, and a stage runs again only when the content of its
-scripts or inputs changes. Detailed routing takes about two hours on 8 threads.
+scripts or inputs changes. Detailed routing took over three hours on 6
+threads without finishing (`runs/route-3.rst`).
 
 ## Open items
 
 - Detailed routing has not completed. Two runs stopped with DRT-0255 at the
-  bank-1 macro pins. The second showed that the cause was not the supply strap
-  in the halo but an M5 track across bank 1's pin column, and bank 1 now sits
-  midway between two M5 tracks. A scratch route of the grt-2 database with only
-  that move passed the point where both runs had stopped (`runs/route-2.rst`).
-  The full sign-off run, GDS, DRC, LVS, extracted timing, power and IR drop
-  wait for it (`signoff/pending`).
-- The free-running registers reach their clock about 40 ps after the mean at
-  SS in every tree built so far, so the port registers stand within 3.5 ps of
-  the sign-off limit and over the plan's 30 ps. The gated and free branches of
-  the tree need balancing.
+  bank-1 macro pins, because an M5 track crossed bank 1's pin column, and bank 1
+  now sits midway between two M5 tracks. A scratch route with that move passed
+  the pins but still had 8,583 markers after three iterations and three hours,
+  most of them M5 and M4 end-of-line keep-outs and M4 rectangle-only markers
+  (`runs/route-3.rst`). Where they lie must be read before the next route. The
+  full sign-off run, GDS, DRC, LVS, extracted timing, power and IR drop wait for
+  a routed database (`signoff/pending`).
+- Global-route repair of the frozen RTL did not finish its first pass in 17
+  minutes and was stopped (`runs/grt-4.rst`).
+- The free-running registers reach their clock about 42 ps after the mean at
+  SS in every tree built so far, so the port registers stand 0.5 ps inside the
+  sign-off limit and over the plan's 30 ps. The gated and free branches of the
+  tree need balancing.
 - The design is about 84,000 cells after synthesis against the planned 50,000,
   with `HOLD_ENTRIES` already at its smallest accepted value; the FMA datapath
   alone is 54,000 cells.
