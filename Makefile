@@ -149,10 +149,12 @@ $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).sdc &: $(BUI
 
 # SIGN-OFF
 # The full run, then the project's own checks on the final layout. Every step runs even
-# after a failure, and the target fails if any did.
+# after a failure, and the target fails if any did. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/final.odb $(BUILD)/final.gds views $(BUILD)/reports/final_clock.rpt
 	failed=""; \
-	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || failed="$$failed signoff"; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || failed="$$failed signoff"; \
 	python3 flow/slvt_share.py $(BUILD)/final.odb || failed="$$failed slvt_share"; \
 	$(ODB_PY) flow/check_floorplan.py $(BUILD)/2_floorplan.odb $(BUILD)/final.odb || failed="$$failed check_floorplan"; \
 	sh tests/xprop/run.sh || failed="$$failed xprop"; \
