@@ -4,18 +4,6 @@ source flow/setup.tcl
 source $platform/setRC.tcl
 connect_supplies
 
-# NAMES
-# The register files' clock buffers carry the name of the net that they drive, which a
-# Verilog netlist cannot hold, so each such buffer takes a suffix.
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$block findNet $name] ne "NULL"} {
-    $inst rename ${name}_buffer
-    puts "renamed $name to ${name}_buffer"
-  }
-}
-
 # DATABASE
 # The database and DEF are written ahead of extraction, which drops the router's patches.
 write_db $build/final.odb
