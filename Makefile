@@ -46,7 +46,7 @@ $(eval $(call stamp,cts,flow/cts.tcl $(SETUP)))
 $(eval $(call stamp,clock_report,flow/clock_report.tcl $(SETUP)))
 $(eval $(call stamp,grt,flow/grt.tcl $(SETUP)))
 $(eval $(call stamp,route,flow/route.tcl $(SETUP),ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)))
-$(eval $(call stamp,eco,flow/eco.tcl $(SETUP),ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)))
+$(eval $(call stamp,eco,flow/eco.tcl flow/eco_apply.tcl $(SETUP),ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)))
 $(eval $(call stamp,fill,flow/fill.tcl $(SETUP)))
 $(eval $(call stamp,final,flow/final.tcl $(SETUP)))
 $(eval $(call stamp,gds,$(PLATFORM)/KLayout/asap7.lyt,GDS_ALLOW_EMPTY=$(GDS_ALLOW_EMPTY)))
@@ -105,17 +105,18 @@ $(BUILD)/10_route.odb: $(BUILD)/9_grt.odb $(BUILD)/stamps/route
 eco: $(BUILD)/10_eco.odb
 $(BUILD)/10_eco.odb: $(BUILD)/10_route.odb $(BUILD)/stamps/eco
 	$(ROUTER) flow/eco.tcl $(LOG)
+	$(OPENROAD) flow/eco_apply.tcl 2>&1 | tee -a $(LOGS)/10_eco.log
 	python3 flow/slvt_share.py $@
 
 fill: $(BUILD)/11_fill.odb
 $(BUILD)/11_fill.odb: $(BUILD)/10_eco.odb $(BUILD)/stamps/fill
 	$(OPENROAD) flow/fill.tcl $(LOG)
 
+# One recipe writes all four, so that make sees each of them change.
 final: $(BUILD)/final.odb
-$(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb
-$(BUILD)/final.odb: $(BUILD)/11_fill.odb $(BUILD)/stamps/final
-	$(OPENROAD) flow/final.tcl $(LOG)
-	python3 flow/slvt_share.py $@
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef &: $(BUILD)/11_fill.odb $(BUILD)/stamps/final
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log
+	python3 flow/slvt_share.py $(BUILD)/final.odb
 
 # GDS
 # The register files have no layout and stay empty cells, which the merge allows by name.

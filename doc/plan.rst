@@ -296,6 +296,16 @@ Implementation choices
   gated branches up to 40 ps ahead of the free-running registers, so after the
   build each clock gate whose registers lead gets one buffer at its clock pin
   per round, until the lead is under half a buffer delay (``flow/cts.tcl``).
+* Setup left after detailed routing is repaired on the routed database by
+  swapping LVT cells on the failing paths for their SLVT twins, which have the
+  same outline and pins, so no wire changes (``flow/eco.tcl``). A cell is
+  swapped only where its output keeps 10 ps of hold slack, and a swapped cell
+  on a failing hold path goes back to LVT. Extraction drops the router's
+  patches from the database, so the analysis writes its swaps as a change list,
+  and ``flow/eco_apply.tcl`` applies them to the routed database read afresh.
+  The resizer's own repair is not used
+  there, because it re-estimates the nets that it changes from global routes,
+  which it cannot rebuild on the routed database (RSZ-0074).
 * ``HOLD_ENTRIES`` is the sizing parameter, 16 planned, with 8 to 24 accepted
   after the first synthesis to come nearest 50,000 placed cells.
 

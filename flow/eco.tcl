@@ -9,10 +9,12 @@ read_constraints
 # The register files' clock buffers carry the name of the net that they drive, which
 # neither a Verilog netlist nor a SPEF can hold, so each such buffer takes a suffix.
 set block [ord::get_db_block]
+set renamed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$block findNet $name] ne "NULL"} {
     $inst rename ${name}_buffer
+    lappend renamed $name ${name}_buffer
     puts "eco: renamed $name to ${name}_buffer"
   }
 }
@@ -50,6 +52,10 @@ proc slvt_count {} {
 }
 
 slack_summary
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
 
 # VT SWAP
 # The resizer re-estimates each net that it changes from global routes, which it cannot
@@ -146,5 +152,18 @@ for {set round 1} {$round <= 10} {incr round} {
 
 puts "eco: [llength $swapped] cells swapped to SLVT, [slvt_count] SLVT cells in all"
 slack_summary
-report_design_area
-write_db $build/10_eco.odb
+
+# CHANGE LIST
+# Extraction drops the router's patches from the database, so this one is not saved.
+# The renames and swaps go to a list that flow/eco_apply.tcl applies to the routed database.
+set changes [open $build/10_eco_changes.tcl w]
+foreach {old new} $renamed {
+  puts $changes [list rename_instance $old $new]
+}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict get $before [$inst getName]] ne $master} {
+    puts $changes [list swap_master [$inst getName] $master]
+  }
+}
+close $changes

@@ -113,7 +113,81 @@ M4 markers gather north-west of the middle (x = 40 to 110 um, y = 80 to 125 um),
 where the congestion picture is densest (``route-5-congestion.png``).
 
 After iteration 2 the mix was the same, led by 813 M2 end-of-line keep-outs,
-198 on M4 and 141 M3 spacings. Iteration 2 removed only a quarter of what was left, and at that rate the
-remaining thirteen iterations take about two hours more. Iteration 3 was
-running when this record was written, so there is no routed database, GDS or
-sign-off run from this run yet.
+198 on M4 and 141 M3 spacings. That run was stopped in iteration 3 to land the
+record, and the same route was started again from ``9_grt.odb`` in the next
+session. It repeated the first three iterations marker for marker, and then
+converged::
+
+   iteration 0   21,839 violations   30 min
+   iteration 1    2,563              38 min
+   iteration 2    1,979              23 min
+   iteration 3       51              11 min
+   iteration 4        2              10 min
+   iteration 5        2               0 min
+   iteration 6        0               0 min
+
+The two markers left after iteration 4 were M3 spacings from signal wires to
+the VDD rail (x = 56.7 and 94.5 um). The route took 2 hours 0 minutes on 12
+threads with a peak of 30.0 GB, and left 494,053 um of wire and 914,810 vias
+with no unrouted net and no antenna finding (the ASAP7 LEF has no antenna
+rules). Iterations 0 to 2 were slower than before (38 against 34 minutes for
+iteration 1) because other work ran beside the router on the remaining cores.
+
+ECO
+---
+
+The extracted routed database missed setup at SS by far more than the global
+route had estimated::
+
+   ss setup -81.1 ps, tns -6319.6 ps, hold 20.4 ps
+   ff setup 203.2 ps, tns 0.0 ps, hold 0.3 ps
+
+Of the 290 endpoints below zero (a scratch timing run on the same SPEF), 172 are
+operand registers fed by the forwarding selects (``control.read``,
+``control.thread_1`` and ``result.result_valid`` to ``operands.operand``), 90
+are hold-queue state fed from ``issue_valid`` (``hold_queue/g_age_row`` and
+``slot_rd``), and 22 are ``regfile/recent_data`` from the hold queue. These
+are the long return paths from the east side into the operand muxes. The
+worst launches from ``control.thread_1_reg`` and passes two fanout buffers of
+the hold queue at 179 and 124 ps of slew.
+
+The stage script first tried the resizer's repair with an incremental global
+route, which stopped at its first change::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'hold_queue/_14177_/Y'
+   and net 'hold_queue/_07870_' at grid (56145, 122265): found route to 1 pins, expected 4
+
+Scratch runs that set the routing layers first, or ran a full global route
+ahead of the incremental one, each stopped with RSZ-0074 as well. The resizer
+re-estimates every net that it changes from global routes, and these cannot
+be rebuilt for the routed database. The ECO now swaps LVT cells on the failing
+paths for their SLVT twins, whose LEF differs only in the implant layer, so the
+wires stay as routed (``flow/eco.tcl``). Each round swaps the 150 cells that
+carry the most failing slack, where the cell's output keeps 10 ps of hold
+slack::
+
+   eco: round 1, 353 endpoints under 5 ps, 150 cells swapped, setup at SS -63.8 ps
+   eco: round 2, 182 endpoints under 5 ps, 150 cells swapped, setup at SS -37.8 ps
+   eco: round 3, 61 endpoints under 5 ps, 150 cells swapped, setup at SS -6.8 ps
+   eco: round 4, 21 endpoints under 5 ps, 150 cells swapped, setup at SS 3.4 ps
+   eco: round 5, 4 endpoints under 5 ps, 53 cells swapped, setup at SS 5.6 ps
+   eco: 653 cells swapped to SLVT, 1462 SLVT cells in all
+   ss setup 5.6 ps, tns 0.0 ps, hold 20.4 ps
+   ff setup 203.2 ps, tns 0.0 ps, hold 0.3 ps
+
+No swapped cell ended on a failing hold path. This first ECO saved the database
+after extraction, which dropped the router's 192,356 patch rectangles (3 were
+left in the final DEF), and the sign-off run on it found thousands of router
+and DRC markers (``signoff-1.rst``). The analysis now writes its renames and
+swaps to ``10_eco_changes.tcl``, and ``flow/eco_apply.tcl`` applies them to
+``10_route.odb`` read afresh, with no extraction (659 changes). The SLVT share rose from 1.0% to
+1.7%. Hold at FF keeps only 0.3 ps, on the path from ``load_data[4]`` to the
+bank-0 macro, which a swap cannot lengthen.
+
+The same session also found that the register files' clock buffers from
+``flow/cts.tcl`` carry the names of the nets that they drive. A Verilog
+netlist cannot hold both, and the sign-off's gate simulation stopped on
+``regfile/bank0_a.clock``, while the SPEF lost those nets' nodes
+(``STA-1652 pin regfile/bank0_a.clock:20 not found``). The ECO script renames
+the six buffers before extraction. ``flow/cts.tcl`` still makes them that way,
+because a change there would rebuild the tree and route.
