@@ -144,11 +144,29 @@ track (commit ce556cb).
      - 10,720
      - ``route-4.rst``
    * - route-5
-     - macro rows on track, balanced gated branches; detailed route at 1,979 markers after iteration 2, not finished
-     - -0.1 (global route)
-     - -0.1
-     - +5.1 (FF)
+     - macro rows on track, balanced gated branches; detailed route converged in 7 iterations (2 h on 12 threads); ECO by Vt swap
+     - +5.6 (extracted, after ECO; -81.1 before)
+     - 0.0
+     - +0.3 (FF)
      - 0
-     - 1,979 after iteration 2
+     - 0 router markers
      - 11,255
      - ``route-5.rst``
+   * - signoff-1
+     - full sign-off run; the ECO had dropped the router's patches
+     - +5.6
+     - 0.0
+     - +0.3 (FF)
+     - 0
+     - 20,514 (sign-off DRC), 29,240 router markers
+     - 11,255
+     - ``signoff-1.rst``
+   * - signoff-2
+     - full sign-off run at commit 9075148: SIGNOFF PASS, own checks pass
+     - +5.6
+     - 0.0
+     - +0.3 (FF)
+     - 0
+     - 0
+     - 11,255
+     - ``signoff-2.rst``

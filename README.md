@@ -11,16 +11,16 @@ slow corner (SS, 0.63 V, 100 C), and the chip places eight copies.
 
 ![Placed layout](runs/layout.png)
 
-The picture shows the globally routed database of run route-5 at the frozen
-outline, with the six register-file macros on the west side.
+The picture shows the cells of the final database of run route-5, after fill,
+with the six register-file macros on the west side.
 
-**Status: not signed off.** The RTL is frozen, with the outline below. The
-design is placed, clock-tree synthesized and globally routed at full size
-(about 84,000 cells after synthesis, well above the planned 50,000 with
-`HOLD_ENTRIES` at its smallest accepted value of 8). Detailed routing, GDS and
-the full sign-off run have not completed yet, so every layout check of the
-sign-off stands open in `signoff/pending`. Layout figures come from the runs named in the table, bench
-figures from the sign-off bench check on the frozen RTL.
+**Status: signed off.** `make signoff` at commit 9075148 gave `SIGNOFF PASS`
+in both modes at SS, TT and FF, and the project's own checks passed (run
+signoff-2, `runs/signoff-2.rst`). The design is about 84,000 placed cells,
+well above the planned 50,000 with `HOLD_ENTRIES` at its smallest accepted
+value of 8. Power, IR drop and the timing of paths at the register files rest
+on the macros' typical-only model and are estimates, and the sign-off DRC ran
+on the 50 of 247 windows that the command drew.
 
 ## RTL freeze
 
@@ -40,23 +40,29 @@ and the hold queue forms both threads' head data ahead of the completion inputs
 
 ## Targets
 
+Measured figures come from the full sign-off run ``signoff-2`` (``runs/signoff-2.rst``)
+unless the run column names another. Figures that rest on the register-file
+macros' typical-only model are estimates.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 900 MHz, setup WNS >= 0 at SS | -0.1 ps after global-route repair (SS, 5% OCV, 35 ps uncertainty, global-route parasitics); not yet extracted | `runs/route-5.rst` |
-| Hold | met at SS and FF | +19.3 ps at SS, +5.1 ps at FF after global-route repair | `runs/route-5.rst` |
-| FMA latency, issue to east port | <= 8 cycles | 8 | bench `workload` |
-| Forwarding from the final stage and the hold queue | no added cycle | dependents at distance 7 and 8 pass | bench `forward` |
-| Residue error after its result | <= 3 cycles | 2 | bench `config`, `workload` |
-| Binary64 divide and square root | <= 36 cycles | 34 | bench `divsqrt` |
-| Sustained throughput with `HOLD_ENTRIES` results waiting | 1 op/cycle | 1.000 | bench `workload` |
-| SLVT share | <= 25% of cells | 1.0% after global-route repair | `runs/route-5.rst` |
-| Starting utilization | 46% | 46.4% with taps | `runs/route-5.rst` |
+| Clock | 900 MHz, setup WNS >= 0 at SS | +5.6 ps (functional mode, SS, extracted, 5% OCV, 35 ps uncertainty); shift mode +7,244 ps | signoff-2 |
+| Hold | met at SS and FF | +20.4 ps at SS, +0.3 ps at FF, in both modes | signoff-2 |
+| FMA latency, issue to east port | <= 8 cycles | 8 | signoff-2, bench `workload` |
+| Forwarding from the final stage and the hold queue | no added cycle | dependents at distance 7 and 8 pass | signoff-2, bench `forward` |
+| Residue error after its result | <= 3 cycles | 2 | signoff-2, bench `config`, `workload` |
+| Binary64 divide and square root | <= 36 cycles | 34 | signoff-2, bench `divsqrt` |
+| Sustained throughput with `HOLD_ENTRIES` results waiting | 1 op/cycle | 1.000 | signoff-2, bench `workload` |
+| SLVT share | <= 25% of cells | 1.7% (1,462 of 84,490) | signoff-2, `flow/slvt_share.py` |
+| Starting utilization | 46% | 46.4% with taps at the floorplan; 49.7% placed | signoff-2, `flow/check_floorplan.py` |
 | Outline | 1.5 : 1 | core 184.302 x 122.850 um, 1.500 | frozen |
-| Port registers against the mean clock arrival | plan 30 ps; sign-off 5% (55.6 ps) | 37.6 ps at SS, 24.0 ps at FF after the clock tree (placement parasitics): within sign-off, over the plan at SS | `runs/route-5.rst` |
-| Routing overflow, signals on M1 to M7 | 0 | 0 in the first global route (M7 5.0%, M6 23.6% used) | `runs/route-5.rst` |
-| IR drop per rail | <= 3% | estimate 1.44% VDD, 1.47% VSS (TT, 0.1 activity, 1.5 mW a macro, on a clock-tree database) | `doc/plan.rst`, Power |
-| Setup and hold at SS and FF, extracted | met | not run yet | |
-| DRC and LVS | clean | not run yet; the detailed route stood at 1,979 router markers after three iterations | `runs/route-5.rst` |
+| Port registers against the mean clock arrival | plan 30 ps; sign-off 5% (55.6 ps) | 39.9 ps at SS, 25.8 ps at FF (extracted): within sign-off, over the plan at SS | signoff-2, `flow/clock_report.tcl` |
+| Routing overflow, signals on M1 to M7 | 0 | 0; detailed route with no marker | `runs/route-5.rst` |
+| IR drop per rail | <= 3% | estimate 1.15% (8.0 mV) at TT with the workload's activity, 1.5 mW a macro, fed from the M9 pins | signoff-2 |
+| DRC and LVS | clean | clean: DRC on the 50 of 247 windows that the command drew, LVS by tracing the GDS to the cells' pins | signoff-2 |
+
+Power with the workload's activity at TT is 63.5 mW, an estimate, of which
+38.9 mW is the register files' model.
 
 ## Contents
 
@@ -103,25 +109,32 @@ global route and the final layout. Each stage saves its database under
 `build/urbino_fpu`, and a stage runs again only when the content of its
 scripts or inputs changes. Detailed routing runs alone on 12 threads
 (`ROUTE_THREADS`) and stops after a fixed number of iterations
-(`ROUTE_ITERATIONS`). Its first three iterations took about 90 minutes
-(`runs/route-5.rst`).
+(`ROUTE_ITERATIONS`). On this machine synthesis to the clock tree took about
+75 minutes, global route 30, detailed route 2 hours (30 GB), the ECO, fill,
+final database, GDS and views 45 minutes, and the sign-off run 40
+(`runs/route-5.rst`, `runs/signoff-2.rst`). The ECO swaps LVT cells for their
+SLVT twins on the routed database and moves no wire.
 
 ## Open items
 
-- Detailed routing has not completed. The M4 and M5 markers that kept earlier
-  routes from converging lay on the pins of the two macro rows that were off
-  the M4 tracks (`runs/route-4.rst`), and the rows are now on track. The flow's
-  route of the clock-tree database (run route-5) went from 21,839 markers after
-  its first iteration to 2,563 after its second, none of them at a macro pin,
-  and 1,979 after its third,
-  and had not finished when this was written. The full sign-off
-  run, GDS, DRC, LVS, extracted timing, power and IR drop wait for a routed
-  database (`signoff/pending`).
-- The free-running registers reach their clock 23.9 ps after the mean at SS,
-  and the port registers stand 37.6 ps from it, inside the sign-off limit of
-  55.6 ps and over the plan's 30 ps (`runs/route-5.rst`).
+- The sign-off DRC ran on 50 of the die's 247 windows, which the command draws;
+  the other windows have not been checked.
+- Hold at FF keeps 0.3 ps on `fma/aligned_4[33]_reg` to `fma/sum_row_5[83]_reg`.
+  The ECO can only swap cells to faster twins, so any hold repair after routing
+  needs a rerouting ECO.
+- The free-running registers reach their clock 28.9 ps after the mean at SS,
+  and the port registers stand 39.9 ps from it, inside the sign-off limit of
+  55.6 ps and over the plan's 30 ps.
+- `flow/cts.tcl` names the register files' clock buffers after the nets that
+  they drive, which a netlist cannot hold, and the ECO renames them. The fix
+  belongs in `flow/cts.tcl` at the next rebuild of the tree.
+- The flow's own drop analysis in `flow/final.tcl` runs at SS with the tool's
+  default activity (231 mW) and reads 9.1% on VDD and 10.8% on VSS. It is a
+  guide only; the sign-off figure uses the workload's activity at TT.
 - The design is about 84,000 cells after synthesis against the planned 50,000,
   with `HOLD_ENTRIES` already at its smallest accepted value; the FMA datapath
   alone is 54,000 cells.
 - Three surviving mutants are argued equivalent in `doc/verification.rst`. One
-  of those arguments rests on reading the RTL, since no proof was finished.
+  of those arguments rests on reading the RTL, since no proof was finished. The
+  sign-off's RTL-to-netlist comparison rests 4 of 17,132 compare points
+  (`divsqrt.wait_remainder`) on 20,000 random cycles rather than a proof.
