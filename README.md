@@ -95,8 +95,8 @@ This is `make ci`: the sign-off checks `lock`, `design`, `bench`, `coverage`
 arithmetic model; the four-state reset run in Icarus; the flow through
 placement, which stops on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply; `signoff run --early` on
-the placed database; and the floorplan and scan check. It takes about 22
-minutes.
+the placed database; and the floorplan and scan check. Its last run on the CI
+machine took 29 minutes.
 
 ## Build
 
