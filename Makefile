@@ -14,7 +14,7 @@ export BUILD RTL ABC_DELAY NUM_THREADS ROUTE_ITERATIONS
 SHELL       = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn scan place stitch dpl repair cts clock_report grt route eco fill final gds views signoff pictures check clean FORCE
+.PHONY: synth floorplan pdn scan place stitch dpl repair cts clock_report grt route eco fill final gds views activity ir signoff pictures check clean FORCE
 
 OPENROAD = openroad -exit -no_splash -threads $(NUM_THREADS)
 ROUTER   = openroad -exit -no_splash -threads $(ROUTE_THREADS)
@@ -51,6 +51,9 @@ $(eval $(call stamp,fill,flow/fill.tcl $(SETUP)))
 $(eval $(call stamp,final,flow/final.tcl $(SETUP)))
 $(eval $(call stamp,gds,$(PLATFORM)/KLayout/asap7.lyt,GDS_ALLOW_EMPTY=$(GDS_ALLOW_EMPTY)))
 $(eval $(call stamp,views,flow/views.tcl constraints/$(DESIGN).func.sdc))
+$(eval $(call stamp,activity,flow/activity.sh rtl/fpu_pkg.sv tb/workload_trace.sv tb/urbino_fpu_tb.sv tb/fakeregfile_64x64.sv \
+  tests/xprop/ICGx1_ASAP7_75t_L.v tests/cases/workload.hex))
+$(eval $(call stamp,ir,flow/ir.tcl constraints/$(DESIGN).func.sdc))
 
 # STAGES
 synth: $(BUILD)/synth.v
@@ -153,12 +156,22 @@ $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).sdc &: $(BUI
     $(VIEWS)/$(DESIGN).func.sdc $(BUILD)/stamps/views
 	CORNER=ss $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_ss.log
 
+# POWER AND IR DROP
+# The workload's toggles on the final netlist give the activity at each corner.
+activity: $(BUILD)/activity/workload.vcd
+$(BUILD)/activity/workload.vcd: $(BUILD)/final.v $(BUILD)/stamps/activity
+	sh flow/activity.sh 2>&1 | tee $(LOGS)/activity.log
+
+ir: $(BUILD)/reports/ir_ss.rpt $(BUILD)/reports/ir_ff.rpt
+$(BUILD)/reports/ir_%.rpt: $(BUILD)/final.odb $(BUILD)/final.spef $(BUILD)/activity/workload.vcd $(BUILD)/stamps/ir
+	CORNER=$* $(OPENROAD) flow/ir.tcl 2>&1 | tee $(LOGS)/ir_$*.log
+
 # SIGN-OFF
 # The full run, then the project's own checks on the final layout. Every step runs even
 # after a failure, and the target fails if any did. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: $(BUILD)/final.odb $(BUILD)/final.gds views $(BUILD)/reports/final_clock.rpt
+signoff: $(BUILD)/final.odb $(BUILD)/final.gds views ir $(BUILD)/reports/final_clock.rpt
 	failed=""; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || failed="$$failed signoff"; \
 	python3 flow/slvt_share.py $(BUILD)/final.odb || failed="$$failed slvt_share"; \

@@ -279,6 +279,12 @@ gave 1.44% on VDD and 1.47% on VSS, with the worst point at a cluster of clock
 buffers rather than at a macro. These are estimates, because the macro power is
 assumed and the activity is not the workload's.
 
+On the final layout, ``make ir`` takes the activity from the workload run on the
+final netlist and analyses each corner in a session of its own, with each macro
+at its model's power plus 1.5 mW. The worst drop is 2.33% on VSS at SS and 1.58%
+at FF, at the register-file macros (run power-1). These are estimates too,
+because the macro model is typical-only.
+
 Implementation choices
 ----------------------
 

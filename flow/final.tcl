@@ -41,18 +41,3 @@ foreach corner {ss ff} {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
 report_design_area
-
-# IR DROP
-# The platform gives M8 and M9 no resistance, which stops the analysis (PSM-0021), so
-# they get the extraction rules' figures. Activity here is the tool's default, not the
-# workload's, so the drop is a guide only.
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
-set_pdnsim_net_voltage -net VDD -voltage 0.63
-set_pdnsim_net_voltage -net VSS -voltage 0
-foreach inst [get_cells -hierarchical -filter "ref_name == fakeregfile_64x64" *] {
-  set_pdnsim_inst_power -inst [get_full_name $inst] -power 1.5e-3
-}
-analyze_power_grid -net VDD -corner ss -error_file $build/reports/final_ir_VDD.rpt
-analyze_power_grid -net VSS -corner ss -error_file $build/reports/final_ir_VSS.rpt
-report_power -scene ss

@@ -58,11 +58,13 @@ macros' typical-only model are estimates.
 | Outline | 1.5 : 1 | core 184.302 x 122.850 um, 1.500 | frozen |
 | Port registers against the mean clock arrival | plan 30 ps; sign-off 5% (55.6 ps) | 39.9 ps at SS, 25.8 ps at FF (extracted): within sign-off, over the plan at SS | signoff-2, `flow/clock_report.tcl` |
 | Routing overflow, signals on M1 to M7 | 0 | 0; detailed route with no marker | `runs/route-5.rst` |
-| IR drop per rail | <= 3% | estimate 1.15% (8.0 mV) at TT with the workload's activity, 1.5 mW a macro, fed from the M9 pins | signoff-2 |
+| IR drop per rail | <= 3% | estimates: 1.15% (8.0 mV) at TT with the workload's activity, fed from the M9 pins; 2.33% at SS and 1.58% at FF on VSS, 1.95% and 1.31% on VDD, with each macro at its model's power plus 1.5 mW | signoff-2, power-1 |
 | DRC and LVS | clean | clean: DRC on the 50 of 247 windows that the command drew, LVS by tracing the GDS to the cells' pins | signoff-2 |
 
-Power with the workload's activity at TT is 63.5 mW, an estimate, of which
-38.9 mW is the register files' model.
+Power with the workload's activity is 63.5 mW at TT (signoff-2), 50.8 mW at SS
+and 62.2 mW at FF (power-1), all estimates, of which about 30 mW is the register
+files' typical-only model. `doc/integration.rst` gives the hand-off views and what
+the chip needs to place, power, clock and time the block.
 
 ## Contents
 
@@ -74,7 +76,7 @@ Power with the workload's activity at TT is 63.5 mW, an estimate, of which
 | `constraints/` | SDC for the functional and scan-shift modes |
 | `flow/`, `Makefile` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, ECO, fill, final views |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `doc/` | plan, interface, design review, verification |
+| `doc/` | plan, interface, integration notes, design review, verification |
 | `runs/` | runs table, run records, layout and congestion pictures |
 
 ## Tools
@@ -101,7 +103,8 @@ machine took 29 minutes.
 ## Build
 
 `make signoff` rebuilds the block from a clean checkout to GDS and the hand-off
-views, runs `signoff run signoff/urbino_fpu.toml` in full, and then the
+views, with power and drop reports at SS and FF from the workload run on the
+final netlist (`make ir`), runs `signoff run signoff/urbino_fpu.toml` in full, and then the
 project's own checks on the final layout: the SLVT share, the floorplan check
 (outline, utilization, pin sides, keep-outs, chains), the four-state reset run
 and the scan shift simulation. `make pictures` draws the congestion map of the
@@ -111,8 +114,9 @@ scripts or inputs changes. Detailed routing runs alone on 12 threads
 (`ROUTE_THREADS`) and stops after a fixed number of iterations
 (`ROUTE_ITERATIONS`). On this machine synthesis to the clock tree took about
 75 minutes, global route 30, detailed route 2 hours (30 GB), the ECO, fill,
-final database, GDS and views 45 minutes, and the sign-off run 40
-(`runs/route-5.rst`, `runs/signoff-2.rst`). The ECO swaps LVT cells for their
+final database, GDS and views 30 minutes, the workload trace and drop
+analysis 25, and the sign-off run 40
+(`runs/route-5.rst`, `runs/power-1.rst`, `runs/signoff-2.rst`). The ECO swaps LVT cells for their
 SLVT twins on the routed database and moves no wire.
 
 ## Open items
@@ -128,9 +132,6 @@ SLVT twins on the routed database and moves no wire.
 - `flow/cts.tcl` names the register files' clock buffers after the nets that
   they drive, which a netlist cannot hold, and the ECO renames them. The fix
   belongs in `flow/cts.tcl` at the next rebuild of the tree.
-- The flow's own drop analysis in `flow/final.tcl` runs at SS with the tool's
-  default activity (231 mW) and reads 9.1% on VDD and 10.8% on VSS. It is a
-  guide only; the sign-off figure uses the workload's activity at TT.
 - The design is about 84,000 cells after synthesis against the planned 50,000,
   with `HOLD_ENTRIES` already at its smallest accepted value; the FMA datapath
   alone is 54,000 cells.
