@@ -156,5 +156,6 @@ Known limits
 * The register-file macros have one typical Liberty view, which serves both
   corners, so paths at the macros, power and drop are estimates.
 * One set of ASAP7 RC rules serves both corners.
-* DRC ran on windows of the die drawn by the sign-off command, not on every
-  window (``README.md``).
+* The sign-off DRC checks a draw of the die's 10 um windows. Thirteen draws
+  reached 221 of the 247 windows, with no marker in a judged rule
+  (``runs/signoff-3.rst``).

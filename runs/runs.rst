@@ -170,3 +170,21 @@ track (commit ce556cb).
      - 0
      - 11,255
      - ``signoff-2.rst``
+   * - power-1
+     - power and static drop at SS and FF with the workload's activity: 2.33% SS, 1.58% FF worst (VSS)
+     - +5.6
+     - 0.0
+     - +0.3 (FF)
+     - 0
+     - 0
+     - 11,255
+     - ``power-1.rst``
+   * - signoff-3
+     - full sign-off run at commit c6be347: SIGNOFF PASS, own checks pass; release run PASS; DRC on more windows
+     - +5.6
+     - 0.0
+     - +0.3 (FF)
+     - 0
+     - 0
+     - 11,255
+     - ``signoff-3.rst``

@@ -14,13 +14,14 @@ slow corner (SS, 0.63 V, 100 C), and the chip places eight copies.
 The picture shows the cells of the final database of run route-5, after fill,
 with the six register-file macros on the west side.
 
-**Status: signed off.** `make signoff` at commit 9075148 gave `SIGNOFF PASS`
+**Status: signed off.** `make signoff` at commit c6be347 gave `SIGNOFF PASS`
 in both modes at SS, TT and FF, and the project's own checks passed (run
-signoff-2, `runs/signoff-2.rst`). The design is about 84,000 placed cells,
+signoff-3, `runs/signoff-3.rst`). `signoff run --release` on the same database
+passed too. The design is about 84,000 placed cells,
 well above the planned 50,000 with `HOLD_ENTRIES` at its smallest accepted
 value of 8. Power, IR drop and the timing of paths at the register files rest
-on the macros' typical-only model and are estimates, and the sign-off DRC ran
-on the 50 of 247 windows that the command drew.
+on the macros' typical-only model and are estimates. The sign-off DRC checks a
+draw of the die's windows, and 13 draws reached 221 of its 247 windows.
 
 ## RTL freeze
 
@@ -40,8 +41,8 @@ and the hold queue forms both threads' head data ahead of the completion inputs
 
 ## Targets
 
-Measured figures come from the full sign-off run ``signoff-2`` (``runs/signoff-2.rst``)
-unless the run column names another. Figures that rest on the register-file
+Measured figures come from the full sign-off run ``signoff-2`` (``runs/signoff-2.rst``),
+which ``signoff-3`` repeated with the same figures, unless the run column names another. Figures that rest on the register-file
 macros' typical-only model are estimates.
 
 | Target | Limit | Measured | Run |
@@ -59,7 +60,7 @@ macros' typical-only model are estimates.
 | Port registers against the mean clock arrival | plan 30 ps; sign-off 5% (55.6 ps) | 39.9 ps at SS, 25.8 ps at FF (extracted): within sign-off, over the plan at SS | signoff-2, `flow/clock_report.tcl` |
 | Routing overflow, signals on M1 to M7 | 0 | 0; detailed route with no marker | `runs/route-5.rst` |
 | IR drop per rail | <= 3% | estimates: 1.15% (8.0 mV) at TT with the workload's activity, fed from the M9 pins; 2.33% at SS and 1.58% at FF on VSS, 1.95% and 1.31% on VDD, with each macro at its model's power plus 1.5 mW | signoff-2, power-1 |
-| DRC and LVS | clean | clean: DRC on the 50 of 247 windows that the command drew, LVS by tracing the GDS to the cells' pins | signoff-2 |
+| DRC and LVS | clean | clean: DRC on 221 of the 247 windows over 13 draws of the command, LVS by tracing the GDS to the cells' pins | signoff-2, signoff-3 |
 
 Power with the workload's activity is 63.5 mW at TT (signoff-2), 50.8 mW at SS
 and 62.2 mW at FF (power-1), all estimates, of which about 30 mW is the register
@@ -92,13 +93,13 @@ Python 3, with the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 .ci/run
 ```
 
-This is `make ci`: the sign-off checks `lock`, `design`, `bench`, `coverage`
+This is `make -j3 ci`, three parts side by side: the sign-off checks `lock`, `design`, `bench`, `coverage`
 (90% of lines and branches, no exclusion) and `mutants`; the host check of the
 arithmetic model; the four-state reset run in Icarus; the flow through
 placement, which stops on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply; `signoff run --early` on
 the placed database; and the floorplan and scan check. Its last run on the CI
-machine took 29 minutes.
+machine, with the parts one after another, took 29 minutes.
 
 ## Build
 
@@ -121,8 +122,10 @@ SLVT twins on the routed database and moves no wire.
 
 ## Open items
 
-- The sign-off DRC ran on 50 of the die's 247 windows, which the command draws;
-  the other windows have not been checked.
+- The sign-off DRC checks 50 of the die's 247 windows in each run, drawn with a
+  weight towards signal wire. 13 draws (`--seed` 0 to 12) reached 221 windows,
+  all with no judged marker (`runs/signoff-3.rst`). The other 26 windows, 17 of
+  them in the two columns over the register-file macros, have had no DRC.
 - Hold at FF keeps 0.3 ps on `fma/aligned_4[33]_reg` to `fma/sum_row_5[83]_reg`.
   The ECO can only swap cells to faster twins, so any hold repair after routing
   needs a rerouting ECO.
