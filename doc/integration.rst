@@ -146,8 +146,8 @@ Every flop is a scan flop in one of 8 chains of 673 or 674 flops, from
 ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east edge.
 ``scan_en`` high selects shift. The scan flops have only an inverting output,
 so the data inverts along a chain, and the shift simulation of
-``tests/scan/run.sh`` gives each chain's length and parity. The clock gates
-open while ``scan_en`` is high. Shift timing is in
+``tests/scan/run.sh`` prints each chain's length and number of inversions. The
+clock gates open while ``scan_en`` is high. Shift timing is in
 ``constraints/urbino_fpu.shift.sdc``.
 
 Known limits
@@ -156,6 +156,6 @@ Known limits
 * The register-file macros have one typical Liberty view, which serves both
   corners, so paths at the macros, power and drop are estimates.
 * One set of ASAP7 RC rules serves both corners.
-* The sign-off DRC checks a draw of the die's 10 um windows. Thirteen draws
-  reached 221 of the 247 windows, with no marker in a judged rule
+* The sign-off DRC checks a draw of the die's 10 um windows. Seventeen draws
+  reached 227 of the 247 windows, with no marker in a judged rule
   (``runs/signoff-3.rst``).

@@ -54,7 +54,7 @@ DRC windows
 
 The sign-off DRC checks a draw of 50 of the die's 247 windows of 10 um, weighted
 towards windows with more signal wire, and ``--seed`` draws others. We ran
-``signoff run signoff/urbino_fpu.toml --only drc --seed N -j 3`` for N from 1 to 12
+``signoff run signoff/urbino_fpu.toml --only drc --seed N -j 3`` for N from 1 to 16
 on the same GDS, each with an output folder of its own. Every draw passed with no
 marker in a judged rule. The windows that each draw checked were read back from
 its cut files:
@@ -74,11 +74,13 @@ its cut files:
      - 203
    * - seeds 0 to 12
      - 221
+   * - seeds 0 to 16
+     - 227
 
-Of the 26 windows that no draw reached, 17 lie in the two columns over the
+Of the 20 windows that no draw reached, 14 lie in the two columns over the
 register-file macros (x from 0 to 10 um and from 30 to 40 um), which hold little
 signal wire. The stock rules that the command does not judge held 38,055 to
-43,334 markers per draw, in 14 to 16 rules.
+43,601 markers per draw, in 14 to 16 rules.
 
 Not checked
 -----------

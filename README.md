@@ -21,7 +21,7 @@ passed too. The design is about 84,000 placed cells,
 well above the planned 50,000 with `HOLD_ENTRIES` at its smallest accepted
 value of 8. Power, IR drop and the timing of paths at the register files rest
 on the macros' typical-only model and are estimates. The sign-off DRC checks a
-draw of the die's windows, and 13 draws reached 221 of its 247 windows.
+draw of the die's windows, and 17 draws reached 227 of its 247 windows.
 
 ## RTL freeze
 
@@ -60,7 +60,7 @@ macros' typical-only model are estimates.
 | Port registers against the mean clock arrival | plan 30 ps; sign-off 5% (55.6 ps) | 39.9 ps at SS, 25.8 ps at FF (extracted): within sign-off, over the plan at SS | signoff-2, `flow/clock_report.tcl` |
 | Routing overflow, signals on M1 to M7 | 0 | 0; detailed route with no marker | `runs/route-5.rst` |
 | IR drop per rail | <= 3% | estimates: 1.15% (8.0 mV) at TT with the workload's activity, fed from the M9 pins; 2.33% at SS and 1.58% at FF on VSS, 1.95% and 1.31% on VDD, with each macro at its model's power plus 1.5 mW | signoff-2, power-1 |
-| DRC and LVS | clean | clean: DRC on 221 of the 247 windows over 13 draws of the command, LVS by tracing the GDS to the cells' pins | signoff-2, signoff-3 |
+| DRC and LVS | clean | clean: DRC on 227 of the 247 windows over 17 draws of the command, LVS by tracing the GDS to the cells' pins | signoff-2, signoff-3 |
 
 Power with the workload's activity is 63.5 mW at TT (signoff-2), 50.8 mW at SS
 and 62.2 mW at FF (power-1), all estimates, of which about 30 mW is the register
@@ -123,8 +123,8 @@ SLVT twins on the routed database and moves no wire.
 ## Open items
 
 - The sign-off DRC checks 50 of the die's 247 windows in each run, drawn with a
-  weight towards signal wire. 13 draws (`--seed` 0 to 12) reached 221 windows,
-  all with no judged marker (`runs/signoff-3.rst`). The other 26 windows, 17 of
+  weight towards signal wire. 17 draws (`--seed` 0 to 16) reached 227 windows,
+  all with no judged marker (`runs/signoff-3.rst`). The other 20 windows, 14 of
   them in the two columns over the register-file macros, have had no DRC.
 - Hold at FF keeps 0.3 ps on `fma/aligned_4[33]_reg` to `fma/sum_row_5[83]_reg`.
   The ECO can only swap cells to faster twins, so any hold repair after routing
