@@ -169,7 +169,7 @@ foreach inst $macros {
     }
   }
   set name [string map {.macro .clock} [$inst getName]]
-  set buffer [odb::dbInst_create $block $clock_buffer $name]
+  set buffer [odb::dbInst_create $block $clock_buffer ${name}_buffer]
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net

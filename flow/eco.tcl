@@ -5,19 +5,7 @@ source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_constraints
 
-# NAMES
-# The register files' clock buffers carry the name of the net that they drive, which
-# neither a Verilog netlist nor a SPEF can hold, so each such buffer takes a suffix.
 set block [ord::get_db_block]
-set renamed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$block findNet $name] ne "NULL"} {
-    $inst rename ${name}_buffer
-    lappend renamed $name ${name}_buffer
-    puts "eco: renamed $name to ${name}_buffer"
-  }
-}
 
 # PARASITICS
 # ASAP7 has one set of extraction rules, so both corners read the same SPEF.
@@ -155,11 +143,8 @@ slack_summary
 
 # CHANGE LIST
 # Extraction drops the router's patches from the database, so this one is not saved.
-# The renames and swaps go to a list that flow/eco_apply.tcl applies to the routed database.
+# The swaps go to a list that flow/eco_apply.tcl applies to the routed database.
 set changes [open $build/10_eco_changes.tcl w]
-foreach {old new} $renamed {
-  puts $changes [list rename_instance $old $new]
-}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[dict get $before [$inst getName]] ne $master} {

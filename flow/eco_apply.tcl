@@ -8,11 +8,6 @@ set db [ord::get_db]
 
 set applied 0
 
-proc rename_instance {name new_name} {
-  [$::block findInst $name] rename $new_name
-  incr ::applied
-}
-
 proc swap_master {name master} {
   [$::block findInst $name] swapMaster [$::db findMaster $master]
   incr ::applied

@@ -32,9 +32,12 @@ global_route -end_incremental -resistance_aware -congestion_report_file $build/r
 # Setup binds at SS and hold at both corners, and both are loaded, so one pass
 # repairs against each. Setup repair is bounded, because an unbounded run spent 17
 # minutes on its first endpoints here.
+# Hold is repaired to 15 ps, because detailed routing took up to 11.4 ps from the
+# endpoints that it left under 10 ps at FF, and the placement after repair up to 2.8 ps
+# (flow/hold_gap.tcl, run hold-1).
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 50 -max_iterations 1000
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -resistance_aware -congestion_report_file $build/reports/9_grt_congestion_timing.rpt

@@ -86,3 +86,21 @@ max = 36
 [[goal]]
 figure = "bench_residue_report_delay"   # result to residue error, cycles
 max = 3
+
+# FROZEN OUTLINE
+[[goal]]
+figure = "die_area_um2"             # 188.622 x 127.170 um, fixed at RTL freeze
+max = 23987.1
+
+# ERROR INJECTION ON THE SUSTAINED WORKLOAD
+[[goal]]
+figure = "bench_injections_missed"  # injected results not reported with their tag within the bound
+max = 0
+
+[[goal]]
+figure = "bench_injection_points_missed"   # correction points never injected and reported
+max = 0
+
+[[goal]]
+figure = "bench_uninjected_errors"  # residue errors reported for results with no injection
+max = 0
