@@ -302,6 +302,12 @@ Implementation choices
   gated branches up to 40 ps ahead of the free-running registers, so after the
   build each clock gate whose registers lead gets one buffer at its clock pin
   per round, until the lead is under half a buffer delay (``flow/cts.tcl``).
+* Hold is repaired for the last time after global route, to 15 ps at SS and
+  FF, because nothing after it can add delay. The margin is the loss that we
+  measured on the first routed layout (run hold-1): detailed routing took up
+  to 11.4 ps from the FF endpoints that it left under 10 ps, most of them scan
+  inputs fed straight from the previous flop, and the legalization after the
+  repair took up to 2.8 ps. The sum, rounded up, is 15 ps.
 * Setup left after detailed routing is repaired on the routed database by
   swapping LVT cells on the failing paths for their SLVT twins, which have the
   same outline and pins, so no wire changes (``flow/eco.tcl``). A cell is
