@@ -185,12 +185,14 @@ $(BUILD)/reports/final_clock.rpt: $(BUILD)/final.odb $(BUILD)/final.spef $(BUILD
 
 # PICTURES
 # The routing heat map exists only in a GUI session, which runs without a display here.
-pictures: $(BUILD)/reports/9_grt_congestion.png $(BUILD)/reports/final_layout.png
+pictures: $(BUILD)/reports/9_grt_congestion.png $(BUILD)/reports/final_layout.png $(BUILD)/reports/final_units.png
 $(BUILD)/reports/9_grt_congestion.png: $(BUILD)/9_grt.odb flow/congestion.tcl flow/congestion_png.py
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -threads $(NUM_THREADS) flow/congestion.tcl $(LOG)
 	python3 flow/congestion_png.py $(BUILD)/reports/9_grt_congestion.csv $@
 $(BUILD)/reports/final_layout.png: $(BUILD)/final.def flow/layout_png.py
 	python3 flow/layout_png.py $< $@
+$(BUILD)/reports/final_units.png: $(BUILD)/final.odb flow/unit_png.py
+	$(ODB_PY) flow/unit_png.py $< $@ $(LOG)
 
 # CHECKS
 check: $(BUILD)/6_stitch.odb

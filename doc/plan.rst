@@ -260,6 +260,139 @@ error, completion, flush and scan outputs on the east edge; ``clk`` at the
 middle of the north edge. Signals route on M1 to M7, over the macros on M5 to M7.
 M8 and M9 carry the core's power, and the block's supply pins are on M9.
 
+Placement by unit
+~~~~~~~~~~~~~~~~~
+
+.. image:: units.png
+   :alt: Placed cells of the final database, coloured by unit
+
+The picture shows the placed cells of the final database of run signoff-3, each
+in the colour of its unit, with the macros outlined and the signal pins drawn
+as ticks on the die edges. It is drawn by ``flow/unit_png.py``, and this copy
+was written with ``openroad -python -exit flow/unit_png.py
+build/urbino_fpu/final.odb doc/units.png``. ``make pictures`` runs the same
+script to write ``final_units.png`` among the build's reports. The script also
+prints the table below, in which the spread is the range of the middle 80% of
+a unit's cell centres.
+
+Units are found from instance names. Synthesis flattened control, the operand
+stage, the result register and parts of the FMA (unpack, Booth recoding, the
+merge selects and rounding), so their cells kept only the names of their
+registers. A cell whose name gives no unit is given the unit of most of the
+cells that it drives, or failing that of the cells that drive it. This assigned
+7,710 of 7,769 such cells, and the other 59 are grey. We count the FMA's
+unpack, operand preparation and special results (``fma/operands``,
+``fma/specials`` and the special-value registers) as a unit of their own, the
+merge's carry-save tail with the multiplier, the result register with the
+rounder, and the divide engine's own residue check with the engine. Clock
+buffers, clock gates, and hold and repair buffers outside any unit are grey.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 18 18 18
+
+   * - Unit
+     - Cells
+     - Mean x, y (um)
+     - Spread x (um)
+     - Spread y (um)
+   * - Control
+     - 393
+     - 93, 94
+     - 18 to 164
+     - 73 to 120
+   * - Register file and channel, with the six macros
+     - 2,537
+     - 23, 81
+     - 10 to 43
+     - 39 to 120
+   * - Operand stage
+     - 1,554
+     - 61, 75
+     - 27 to 98
+     - 67 to 78
+   * - Hold queue
+     - 14,346
+     - 70, 102
+     - 26 to 108
+     - 83 to 120
+   * - FMA unpack and special results
+     - 5,410
+     - 112, 66
+     - 89 to 139
+     - 40 to 80
+   * - Multiplier
+     - 28,324
+     - 87, 25
+     - 22 to 167
+     - 6 to 52
+   * - Aligner
+     - 2,205
+     - 106, 45
+     - 92 to 117
+     - 34 to 54
+   * - Adder and leading-zero anticipation
+     - 6,791
+     - 146, 41
+     - 124 to 170
+     - 29 to 53
+   * - Normalizer, rounder and result register
+     - 5,193
+     - 166, 66
+     - 150 to 181
+     - 53 to 80
+   * - Residue prediction and check
+     - 2,858
+     - 124, 70
+     - 80 to 183
+     - 54 to 88
+   * - Divide and square root
+     - 8,935
+     - 150, 106
+     - 126 to 177
+     - 90 to 121
+   * - Clock tree and buffers
+     - 5,950
+     - 89, 80
+     - 13 to 157
+     - 37 to 111
+
+The flow gives global placement no regions, only the fixed macros and the
+pins, so the picture shows where the timing- and routability-driven placer put
+each unit.
+
+* The register file stands west as planned, but its channel is shared. Beside
+  copy C the channel holds mostly hold-queue cells and beside copy B mostly
+  multiplier cells, and the register file's own cells are densest beside
+  copy A.
+* The operand stage is a thin band from the channel east to x = 98 um. The hold
+  queue, the second largest unit, fills the north-west above it. Control has no
+  area of its own and lies along the north half, next to the units it steers.
+* The multiplier took the whole south band from the channel to x = 167 um,
+  rather than the south two thirds of the multiply-and-align region. The
+  aligner lies on its north edge in the middle of the die, and the adder east
+  of the aligner over the east end of the tree.
+* The FMA's unpack and special results sit in the centre, east of the operand
+  band and north of the aligner. The residue prediction runs along the
+  datapath, and the comparison is the brown patch at the east edge near
+  y = 90 um, about 80 um north of the residue-error pins.
+* The normalizer, rounder and result register are east as planned, north of
+  the adder.
+* The divide engine is not in the south band, which the tree holds, but in the
+  north-east between the hold queue and the east edge.
+
+The seam where the tree and the aligner meet the adder lies at about
+x = 120 um and y = 35 to 55 um, south-east of the die's centre at (94, 64) um.
+The aligner and the adder meet there side by side, and the tightest hold path
+at FF in signoff-2 (+0.3 ps, ``fma/aligned_4`` to ``fma/sum_row_5``) runs
+across that seam. The tree is spread over 145 um of the south band, so rows
+from its west end travel about 100 um east to the adder, and the long datapath
+wires run along the band rather than across the centre. They have not set the
+clock so far. The worst setup path in signoff-2 runs from the result
+register's slot field through the hold queue into the operand registers, and
+most endpoints that failed before the ECO of route-5 were operand registers
+behind the forwarding selects (``runs/route-5.rst``).
+
 Power
 -----
 
