@@ -52,15 +52,39 @@ The bench measures its figures from the DUT as well.
        was outstanding, so that the engine was idle in its cycle 2
    * - ``residue_report_delay``
      - largest distance from a result to a ``residue_error`` with its tag
+   * - ``injections_missed``
+     - results for which an error was due and no ``residue_error`` with the
+       result's tag came two cycles after the result
+   * - ``injection_points_missed``
+     - correction points, of the nine, with no error reported on time for a
+       result that the point alone applied to
+   * - ``uninjected_errors``
+     - cycles with ``residue_error`` high that no due error explains, because
+       there was no result two cycles before, its tag was another, or no set
+       bit applied to it
 
-Each figure is printed when the run has a sample of it. ``workload`` prints all
-four.
+``ops_per_cycle`` and ``injection_points_missed`` are printed only by the run
+with a steady window, ``workload``, and ``injections_missed`` and
+``uninjected_errors`` by every run. The other figures are printed when the run
+has a sample of them, and ``workload`` prints all seven.
+
+For the injection figures the bench follows the configuration itself. It takes
+``inject`` and ``check_en`` from each ``CFGW`` that it sees accepted at the issue
+port and not discarded in that cycle, for the operations issued after it, and
+clears them at reset. The points field of the vector line gives the correction
+points that the accepted operation passes if it is checked, and the bench keeps
+for each tag the set bits of those points, or none when ``check_en`` was 0. By
+the rule of the interface note an error is due two cycles after the result of an
+operation with any such bit. It is not due when a reset acts in the result cycle
+or in one of the two after it, and a result of an operation that read an unknown
+register while a bit was set may report or not. The expected outputs of the
+vectors play no part in these figures.
 
 Vector files
 ------------
 
 Each file starts with two comment lines, the generator command with its seed and
-the field names, followed by one line per cycle. A line is 65 hex digits in
+the field names, followed by one line per cycle. A line is 68 hex digits in
 fields separated by underscores.
 
 .. list-table::
@@ -86,6 +110,12 @@ fields separated by underscores.
      - bit 0 steady window, bit 1 deliberate early dependent, bit 2 completion
        that may be ignored, bit 3 last line, bit 4 deliberate load next to an
        older uncompleted operation
+   * - points
+     - 3
+     - for an operation accepted in this cycle, the correction points that it
+       passes if it is checked, in the bit order of ``inject`` (zero when its
+       opcode, operands or flags leave it unchecked), and bit 9 when it read a
+       register with unknown contents
    * - expected
      - 1
      - ``issue_ready``, ``result_valid``, ``residue_error`` in bits 2 to 0
@@ -232,12 +262,19 @@ Runs
        adjacent results.
      - R6, R7, R10
    * - ``workload``
-     - 3269
+     - 6186
      - A 3000-cycle steady window with one FMA-class operation offered in every
        cycle by either thread, exactly ``HOLD_ENTRIES`` results awaiting
-       completion (16 slots allocated), clock gating on, and the injection mask
-       stepped through the FMA points. Its switching activity is the one used
-       for power.
+       completion (16 slots allocated), and the injection mask stepped through
+       0, each FMA point alone, the seven together and 0 again. Outside the
+       window, divides and square roots of thread 0 run at the engine's full
+       rate among FMAs of thread 1, with no injection for 480 cycles before the
+       window, then for 640 cycles each with the divide point, the square-root
+       point and all nine points, and with no injection for a last 480 cycles.
+       Each divide issues in D - 2 of the one before it, so the engine never
+       idles.
+       Two sources of each thread near 2^-70 give dominant addends. Clock gating
+       is on throughout. Its switching activity is the one used for power.
      - R1, R5
    * - ``credit``
      - 1650
@@ -268,7 +305,7 @@ cycles, and to a full queue. R9 concerns placement and has no bench run.
 Results
 -------
 
-All ten runs together take about 13 s of simulation with Verilator 5.046 on the
+All ten runs together take about 14 s of simulation with Verilator 5.046 on the
 development machine, build excluded. The figures are the same in every run that
 has a sample of them.
 
@@ -290,6 +327,19 @@ has a sample of them.
    * - ``residue_report_delay``
      - 2
      - at most 3
+   * - ``injections_missed``
+     - 0
+     - at most 0
+   * - ``injection_points_missed``
+     - 0
+     - at most 0
+   * - ``uninjected_errors``
+     - 0
+     - at most 0
+
+In ``workload`` each point alone is reported for 10 to 223 results, the fewest
+for the divide point and 50 for the bypass point. The generator stops if any
+point has fewer than 8.
 
 All ten runs pass against the current RTL. An earlier version of ``fpu_fma``
 failed ``arith`` and ``random`` on ``result_flags`` alone, all in one kind of
@@ -305,6 +355,26 @@ To show that the bench can fail, we ran every run on a copy of the RTL with bit
 mismatches on ``result_data`` and, through the residue check, on
 ``residue_error``. A second copy that repeated each result tag two cycles later
 tripped the assertion on results for tags that are not outstanding.
+
+Two fault entries of the sign-off configuration plant bugs in the injection,
+from patches in ``tests/faults``.
+
+* ``no_divide_injection.patch`` drops inject bit 7 in the divide engine. In
+  ``workload`` it gives 21 mismatches on ``residue_error``, 21 injections
+  missed and one point missed.
+* ``late_sqrt_report.patch`` passes a failed square root through one more
+  register in the result stage, so that its error comes in R + 3 with its tag.
+  In ``workload`` it gives 50 mismatches on ``residue_error`` and
+  ``residue_error_tag``, 34 injections missed, one point missed and 25
+  uninjected errors. Of the missed ones, 25 are the square roots and 9 are FMA
+  results whose report a late one took the place of. Its
+  ``residue_report_delay`` of 3 still meets that goal, so among the figures
+  only the injection ones hold the report to R + 2.
+
+The sign-off takes a fault as caught only by a check such as ``bench``, not by
+``goals``, so both entries name the ``workload`` run of ``bench``, which the
+vector comparison fails in both. The figures above come from the logs of those
+runs.
 
 Mutants
 -------
@@ -427,6 +497,13 @@ Each was run once on a bad input to see it fail.
    * - ``flow/slvt_share.py``
      - SLVT at most 25% of cells
      - a file that is not a netlist: exit 1
+
+Each of these checks but ``model/check_host.py`` also has a ``[[fault]]`` in
+``signoff/urbino_fpu.toml``, which the sign-off plants in a copy of the project
+with a script or patch from ``tests/faults/``: ``rst_n`` moved to the east
+edge, cells swapped to SLVT up to 26%, the ``SE`` pin of one scan flop tied
+low, and ``config_q`` left without reset. The scan fault takes about eight
+minutes and is planted only at a release.
 
 Icarus reads ``$isunknown`` of a concatenation as true in some cycles where no
 bit is unknown, so the four-state bench compares the reduction XOR with ``'x``

@@ -9,8 +9,8 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 import fparith
 import urbino
-from urbino import (CFG_CHECK_EN, CFG_GATE_EN, FMA_LATENCY, HOLD_ENTRIES, HOLD_SLOTS, OUTPUTS, Inputs,
-                    issue_word, sources)
+from urbino import (CFG_CHECK_EN, CFG_GATE_EN, CFG_INJECT, FMA_LATENCY, HOLD_ENTRIES, HOLD_SLOTS, OUTPUTS,
+                    Inputs, issue_word, sources)
 from urbino import (OP_CFGR, OP_CFGW, OP_FADD, OP_FCVTF, OP_FCVTFI, OP_FCVTIF, OP_FDIV, OP_FEQ,
                     OP_FLE, OP_FLT, OP_FMADD, OP_FMSUB, OP_FMUL, OP_FNMADD, OP_FNMSUB, OP_FSQRT,
                     OP_FSUB)
@@ -24,6 +24,9 @@ MARK_EARLY = 2                   # a dependent is issued before its producer's r
 MARK_IGNORED = 4                 # a completion may find no result, on purpose
 MARK_END = 8
 MARK_LOAD = 16                   # a load meets an older uncompleted operation that does not write its register
+
+# POINTS FIELD
+POINTS_UNKNOWN = 1 << 9          # the issued operation read an unknown register
 
 CYCLE_LIMIT = 40000
 
@@ -46,12 +49,24 @@ def f32(x):
 
 
 class Row:
-    __slots__ = ("inputs", "expected", "marker")
+    __slots__ = ("inputs", "expected", "marker", "points")
 
-    def __init__(self, inputs, expected, marker):
+    def __init__(self, inputs, expected, marker, points=0):
         self.inputs = inputs
         self.expected = expected
         self.marker = marker
+        self.points = points
+
+
+def issued_points(op):
+    """Correction points that an accepted operation passes, whatever check_en and inject are."""
+    if op is None or op.discarded is not None:
+        return 0
+    if op.data is None:
+        return POINTS_UNKNOWN
+    if not fparith.checked(op.op, op.fmt, *op.operands, op.flags):
+        return 0
+    return fparith.point_mask(fparith.passed_points(op.op, op.fmt, *op.operands))
 
 
 # COMPLETION POLICIES
@@ -144,9 +159,8 @@ class Core:
         model.step(inputs)
         marker = ((MARK_WINDOW if self.window else 0) | (MARK_EARLY if early else 0)
                   | (MARK_IGNORED if may_ignore else 0) | (MARK_LOAD if loose_load else 0))
-        self.rows.append(Row(inputs, expected, marker))
-
         issued = model.events.get("issued")
+        self.rows.append(Row(inputs, expected, marker, issued_points(issued)))
         if issued is not None:
             self.offered = None
             self.tags[issued.tag] = issued
@@ -270,7 +284,8 @@ class Core:
 
 
 # LINE FORMAT
-FIELDS = "control issue_data load_reg load_data marker expected result_tag result_data result_flags residue_error_tag mask cycle"
+FIELDS = ("control issue_data load_reg load_data marker points expected result_tag result_data result_flags "
+          "residue_error_tag mask cycle")
 
 
 def control_bits(x):
@@ -292,13 +307,13 @@ def encode_row(cycle, row, last=False):
     bits = (value("issue_ready") << 2) | (value("result_valid") << 1) | value("residue_error")
     marker = row.marker | (MARK_END if last else 0)
     return (f"{control_bits(x):02x}_{x.issue_data:012x}_{x.load_reg:02x}_{x.load_data:016x}_"
-            f"{marker:02x}_{bits:x}_{value('result_tag'):02x}_{value('result_data'):016x}_"
+            f"{marker:02x}_{row.points:03x}_{bits:x}_{value('result_tag'):02x}_{value('result_data'):016x}_"
             f"{value('result_flags'):02x}_{value('residue_error_tag'):02x}_{mask_bits(e):02x}_{cycle:06x}")
 
 
 def decode_line(line):
     fields = [int(field, 16) for field in line.split("_")]
-    control, issue_data, load_reg, load_data, marker, bits, tag, data, flags, etag, mask, cycle = fields
+    control, issue_data, load_reg, load_data, marker, points, bits, tag, data, flags, etag, mask, cycle = fields
     x = Inputs(rst_n=control >> 7 & 1, issue_valid=control >> 6 & 1, issue_data=issue_data,
                load_valid=control >> 5 & 1, load_thread=control >> 4 & 1, load_reg=load_reg, load_data=load_data,
                complete_valid=control >> 3 & 1, complete_thread=control >> 2 & 1,
@@ -307,7 +322,7 @@ def decode_line(line):
               "result_data": data, "result_flags": flags, "residue_error": bits & 1,
               "residue_error_tag": etag, "scan_out": 0}
     expected = {port: (values[port] if mask >> i & 1 else None) for i, port in enumerate(OUTPUTS)}
-    return cycle, Row(x, expected, marker & ~MARK_END), bool(marker & MARK_END)
+    return cycle, Row(x, expected, marker & ~MARK_END, points), bool(marker & MARK_END)
 
 
 def write_cases(name, seed, rows, directory=CASES):
@@ -334,12 +349,13 @@ def read_cases(path):
 
 
 def replay(rows):
-    """Expected ports of a fresh model driven with the rows' inputs."""
+    """Expected ports and issued points of a fresh model driven with the rows' inputs."""
     model = urbino.Urbino()
     expected = []
     for row in rows:
-        expected.append(model.outputs(row.inputs.rst_n))
+        outputs = model.outputs(row.inputs.rst_n)
         model.step(row.inputs)
+        expected.append((outputs, issued_points(model.events.get("issued"))))
     return expected
 
 
@@ -448,10 +464,11 @@ def verify(name, seed, rows, path):
     if len(back) != len(rows):
         raise AssertionError(f"{name}: {len(back)} lines read back for {len(rows)} cycles")
     for c, (a, b) in enumerate(zip(rows, back)):
-        if a.inputs != b.inputs or a.marker != b.marker or not same_expectation(a.expected, b.expected):
+        if (a.inputs != b.inputs or a.marker != b.marker or a.points != b.points
+                or not same_expectation(a.expected, b.expected)):
             raise AssertionError(f"{name}: cycle {c} does not read back")
-    for c, (row, expected) in enumerate(zip(back, replay(back))):
-        if not same_expectation(row.expected, expected):
+    for c, (row, (expected, points)) in enumerate(zip(back, replay(back))):
+        if not same_expectation(row.expected, expected) or row.points != points:
             raise AssertionError(f"{name}: cycle {c} differs on replay")
 
 
@@ -1277,31 +1294,34 @@ def run_config(seed):
 
 
 # SUSTAINED WORKLOAD
-def run_workload(seed, window=3000):
+POINT_REPORTS = 8                # fewest errors reported for each point injected alone
+
+
+def run_workload(seed, window=3000, divide_phase=640, quiet=480):
     core = Core("workload", seed, junk=False)
     core.start(check=True, gate=True)
     rng = core.rng
     for thread in (0, 1):
         fill_random(core, thread, fmt=0, near_one=True)
 
+    # Two sources near 2^-70 give fused products and FADD, FSUB first operands that a near-one addend
+    # dominates, which the bypass point needs.
+    binary64 = fparith.FORMATS[0]
+    for thread in (0, 1):
+        for reg in (10, 11):
+            core.load(thread, reg, core.shapes.normal(binary64, binary64.bias - 72, binary64.bias - 68))
+
     # divides and square roots with an idle engine
     for op, fmt in ((OP_FDIV, 0), (OP_FSQRT, 0), (OP_FDIV, 1), (OP_FSQRT, 1)):
         core.issue(op, fmt=fmt, thread=rng.getrandbits(1), ra=1, rb=2, rd=20)
         core.settle()
 
-    # steady window with exactly HOLD_ENTRIES results awaiting completion
     core.completer = keep(HOLD_ENTRIES)
-    masks = [0, 1 << 0, 1 << 1, 1 << 2, 1 << 3, 1 << 4, 1 << 5, 1 << 6, 0x7F, 0]
-    phase = window // len(masks)
     ops = FMA_OPS[:7] * 4 + FMA_OPS[7:]
 
-    def offer_next(n):
-        if n % phase == 0 and n // phase < len(masks):
-            mask = masks[n // phase]
-            core.offer(OP_CFGW, thread=rng.getrandbits(1), cfg=mask | CFG_CHECK_EN | CFG_GATE_EN)
-            return
+    def offer_fma(threads=(0, 1)):
         for _ in range(8):
-            thread = rng.getrandbits(1)
+            thread = rng.choice(threads)
             pool = range(12) if rng.random() < 0.7 else range(32)
             spec = operation(core, thread, rng.choice(ops), fmt=0 if rng.random() < 0.8 else 1,
                              pool=pool, rd_pool=range(12, 32))
@@ -1310,9 +1330,67 @@ def run_workload(seed, window=3000):
                 return
         raise AssertionError("no readable source")
 
+    # Square roots read only registers that are positive in their format, so that most of them are checked.
+    # Registers 0 to 11 of thread 0 keep their loaded values, because every destination lies in 12 to 31.
+    def offer_divide():
+        op = rng.choice((OP_FDIV, OP_FSQRT))
+        fmt = 0 if rng.random() < 0.8 else 1
+        sign = 63 if fmt == 0 else 31
+        pool = [reg for reg in range(12) if op == OP_FDIV or not core.model.regs[0][reg] >> sign & 1]
+        core.offer(op, fmt=fmt, rm=rng.randrange(8), thread=0, ra=rng.choice(pool), rb=rng.randrange(12),
+                   rc=rng.randrange(32), rd=rng.randrange(12, 32))
+
+    # The next divide issues in D - 2 of the one in the engine, so that it starts in D + 1 and the engine never
+    # idles. An earlier issue would hold two divides outstanding, which refuses every issue until D. Thread 1
+    # offers FMAs in the other cycles. Thread 0 offers nothing else, because its results would wait behind a
+    # divide for completion and fill the hold queue.
+    def divide_due():
+        model = core.model
+        if model.engine is None:
+            return not model.divides
+        return len(model.divides) == 1 and core.cycle >= model.engine.result_cycle - 2
+
+    def divide_traffic(cycles, inject=None):
+        while core.offered is not None:
+            core.tick()
+        if inject is not None:
+            core.offer(OP_CFGW, thread=1, cfg=inject | CFG_CHECK_EN | CFG_GATE_EN)
+        for _ in range(cycles):
+            if core.offered is None:
+                if divide_due():
+                    offer_divide()
+                else:
+                    offer_fma(threads=(1,))
+            core.tick()
+        while core.offered is not None:
+            core.tick()
+
+    def engine_idle():
+        model = core.model
+        return not model.divides and model.engine is None and model.wait is None
+
+    # no injection, divides among FMAs
+    divide_traffic(quiet)
+    while not engine_idle():
+        if core.offered is None:
+            offer_fma()
+        core.tick()
+
+    # steady window with exactly HOLD_ENTRIES results awaiting completion
+    masks = [0, 1 << 0, 1 << 1, 1 << 2, 1 << 3, 1 << 4, 1 << 5, 1 << 6, 0x7F, 0]
+    phase = window // len(masks)
+
+    def offer_next(n):
+        if n % phase == 0 and n // phase < len(masks):
+            mask = masks[n // phase]
+            core.offer(OP_CFGW, thread=rng.getrandbits(1), cfg=mask | CFG_CHECK_EN | CFG_GATE_EN)
+            return
+        offer_fma()
+
     warm = 0
     while len(core.model.awaiting()) < HOLD_ENTRIES or warm < 40:
-        offer_next(1)
+        if core.offered is None:
+            offer_fma()
         core.tick()
         warm += 1
     core.window = True
@@ -1322,9 +1400,19 @@ def run_workload(seed, window=3000):
         offer_next(n)
         core.tick()
     core.window = False
-    while core.offered is not None:
-        core.tick()
-    return core.finish()
+
+    # divide and square-root points, all nine points, then no injection, among FMAs
+    for inject in (1 << 7, 1 << 8, CFG_INJECT):
+        divide_traffic(divide_phase, inject)
+    divide_traffic(quiet, 0)
+    rows = core.finish()
+
+    # every point reported alone
+    alone = [op.config & CFG_INJECT for op in core.model.history if op.appeared and op.reports]
+    short = [point for point in range(9) if alone.count(1 << point) < POINT_REPORTS]
+    if short:
+        raise AssertionError(f"workload: points {short} report fewer than {POINT_REPORTS} errors injected alone")
+    return rows
 
 
 # HOLD-QUEUE CREDIT

@@ -80,3 +80,43 @@ output_ns = [0.0, 0.610]
 what = "unread_input"
 names = ["issue_data[11]"]
 reason = "bit 11 of the issue word is reserved and ignored by every opcode"
+
+# FAULTS IN ERROR INJECTION
+[[fault]]
+patch = "tests/faults/no_divide_injection.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/late_sqrt_report.patch"
+fails = "bench:run/test=workload"
+
+# FAULTS IN THE PROJECT'S OWN CHECKS
+[[fault]]
+name = "floorplan_pin_side"
+build = "openroad -python -exit -threads 3 tests/faults/floorplan_pin_side.py build/urbino_fpu/final.odb"
+command = "openroad -python -exit -threads 3 flow/check_floorplan.py build/urbino_fpu/2_floorplan.odb build/urbino_fpu/final.odb"
+says = "FAIL  pins on their edges"
+needs = ["build/urbino_fpu/2_floorplan.odb", "build/urbino_fpu/final.odb"]
+
+# The share check prints only its figure, so the fault is known by the share that it plants.
+[[fault]]
+name = "slvt_share_over"
+build = "openroad -python -exit -threads 3 tests/faults/slvt_share_over.py build/urbino_fpu/final.odb"
+command = "python3 flow/slvt_share.py build/urbino_fpu/final.odb"
+says = "SLVT 26.0%"
+needs = ["build/urbino_fpu/final.odb"]
+
+# The shift takes about four minutes, once clean and once with the fault.
+[[fault]]
+name = "scan_enable_tied_low"
+build = "openroad -python -exit -threads 3 tests/faults/scan_enable_tied_low.py build/urbino_fpu/final.odb"
+command = "sh tests/scan/run.sh build/urbino_fpu/final.odb"
+says = "is wrong in cycle"
+needs = ["build/urbino_fpu/final.odb"]
+release = true
+
+[[fault]]
+name = "xprop_config_reset"
+patch = "tests/faults/xprop_config_reset.patch"
+command = "sh tests/xprop/run.sh"
+says = "XPROP FAIL"

@@ -1,23 +1,24 @@
 module urbino_fpu_tb;
   import fpu_pkg::*;
 
-  localparam int LINE_W    = 260;
+  localparam int LINE_W    = 272;
   localparam int MAX_LINES = 1 << 15;
   localparam int REPORTED  = 20;
 
   // LINE FIELDS
-  localparam int RST_N_BIT       = 259;
-  localparam int ISSUE_VALID_BIT = 258;
-  localparam int LOAD_VALID_BIT  = 257;
-  localparam int LOAD_THREAD_BIT = 256;
-  localparam int COMPLETE_BIT    = 255;
-  localparam int COMPLETE_T_BIT  = 254;
-  localparam int FLUSH_BIT       = 253;
-  localparam int FLUSH_T_BIT     = 252;
-  localparam int ISSUE_LSB       = 204;
-  localparam int LOAD_REG_LSB    = 196;
-  localparam int LOAD_DATA_LSB   = 132;
-  localparam int MARKER_LSB      = 124;
+  localparam int RST_N_BIT       = 271;
+  localparam int ISSUE_VALID_BIT = 270;
+  localparam int LOAD_VALID_BIT  = 269;
+  localparam int LOAD_THREAD_BIT = 268;
+  localparam int COMPLETE_BIT    = 267;
+  localparam int COMPLETE_T_BIT  = 266;
+  localparam int FLUSH_BIT       = 265;
+  localparam int FLUSH_T_BIT     = 264;
+  localparam int ISSUE_LSB       = 216;
+  localparam int LOAD_REG_LSB    = 208;
+  localparam int LOAD_DATA_LSB   = 144;
+  localparam int MARKER_LSB      = 136;
+  localparam int POINTS_LSB      = 124;
   localparam int READY_BIT       = 122;
   localparam int RESULT_BIT      = 121;
   localparam int ERROR_BIT       = 120;
@@ -29,6 +30,9 @@ module urbino_fpu_tb;
 
   localparam int MARK_WINDOW = 0;
   localparam int MARK_END    = 3;
+
+  localparam int POINTS         = 9;
+  localparam int POINTS_UNKNOWN = 9;
 
   // DUT PORTS
   logic               clk = 1'b0;
@@ -111,12 +115,26 @@ module urbino_fpu_tb;
   int        issue_cycle [64];
   int        result_cycle [64];
 
+  // INJECTION TRACKING
+  bit   [POINTS-1:0] inject_mask = '0;          // configuration in force, from CFGW at the issue port
+  bit                check_enable = 1'b0;
+  bit   [POINTS-1:0] applying [64];             // set bits of points that the operation passes
+  bit   [63:0]       applying_unknown = '0;     // operands unknown to the vectors while a bit was set
+  bit                due [4] = '{default: 1'b0};  // a result was on the bus, by cycle modulo 4
+  logic [5:0]        due_tag [4];
+  bit   [POINTS-1:0] due_applying [4];
+  bit                due_unknown [4];
+  int                last_reset = -1;
+  bit   [POINTS-1:0] points_reported = '0;      // reported for a result that one point alone applies to
+
   // FIGURES
   int window_cycles;
   int window_issues;
   int fma_latency;
   int divsqrt_latency;
   int report_delay;
+  int injections_missed = 0;
+  int uninjected_errors = 0;
 
   function automatic bit is_divide(logic [4:0] op);
     return op == OP_FDIV || op == OP_FSQRT;
@@ -193,13 +211,20 @@ module urbino_fpu_tb;
 
   // Observes the DUT in the order the unit applies a cycle: result, flush, issue.
   task automatic observe(logic [LINE_W-1:0] v);
-    logic [5:0] tag;
-    logic [4:0] op;
-    bit         first_reset;
-    bit         accepted;
+    logic [5:0]  tag;
+    logic [4:0]  op;
+    logic [11:0] passed;
+    bit          first_reset;
+    bit          accepted;
+    int          slot;
+    bit          called;
+    bit          optional;
+    bit          reported;
 
     first_reset = !rst_n && !previous_reset;
     previous_reset = !rst_n;
+    if (!rst_n) last_reset = cycle;
+    due[cycle % 4] = 1'b0;
 
     // result
     if (result_valid === 1'b1 && !first_reset) begin
@@ -217,6 +242,10 @@ module urbino_fpu_tb;
       outstanding[tag] = 1'b0;
       resulted[tag] = 1'b1;
       result_cycle[tag] = cycle;
+      due[cycle % 4] = 1'b1;
+      due_tag[cycle % 4] = tag;
+      due_applying[cycle % 4] = applying[tag];
+      due_unknown[cycle % 4] = applying_unknown[tag];
     end
 
     // residue report
@@ -228,10 +257,27 @@ module urbino_fpu_tb;
         report_delay = cycle - result_cycle[tag];
     end
 
+    // injection against the result two cycles back
+    // A reset in the result cycle or the two after it empties the report pipeline, so that report is not due.
+    if (!first_reset) begin
+      slot = (cycle + 2) % 4;
+      called = due[slot] && due_applying[slot] != '0 && last_reset < cycle - 2;
+      optional = due[slot] && due_unknown[slot] && last_reset < cycle - 2;
+      reported = due[slot] && residue_error === 1'b1 && residue_error_tag === due_tag[slot];
+      if (called && reported && $onehot(due_applying[slot]))
+        points_reported = points_reported | due_applying[slot];
+      if (called && !reported)
+        injections_missed++;
+      if (residue_error === 1'b1 && !(reported && (called || optional)))
+        uninjected_errors++;
+    end
+
     // reset
     if (!rst_n) begin
       discarded = discarded | outstanding;
       outstanding = '0;
+      inject_mask = '0;
+      check_enable = 1'b0;
       return;
     end
 
@@ -264,6 +310,15 @@ module urbino_fpu_tb;
       resulted[tag] = 1'b0;
       discarded[tag] = flush_valid && flush_thread == issue_data[38];
       outstanding[tag] = !discarded[tag];
+
+      // injection in force at issue
+      passed = v[POINTS_LSB +: 12];
+      applying[tag] = check_enable ? inject_mask & passed[POINTS-1:0] : '0;
+      applying_unknown[tag] = check_enable && inject_mask != '0 && passed[POINTS_UNKNOWN];
+      if (op == OP_CFGW && !discarded[tag]) begin
+        inject_mask = issue_data[POINTS-1:0];
+        check_enable = issue_data[9];
+      end
     end
   endtask
 
@@ -306,6 +361,10 @@ module urbino_fpu_tb;
       $display("FIGURE divsqrt_latency %0d", divsqrt_latency);
     if (report_delay > 0)
       $display("FIGURE residue_report_delay %0d", report_delay);
+    $display("FIGURE injections_missed %0d", injections_missed);
+    if (window_cycles > 0)
+      $display("FIGURE injection_points_missed %0d", POINTS - $countones(points_reported));
+    $display("FIGURE uninjected_errors %0d", uninjected_errors);
     if (mismatches == 0 && failures == 0)
       $display("BENCH PASS");
     else
