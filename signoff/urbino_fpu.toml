@@ -81,6 +81,21 @@ what = "unread_input"
 names = ["issue_data[11]"]
 reason = "bit 11 of the issue word is reserved and ignored by every opcode"
 
+# RELEASED VIEWS
+# The abstract and the timing models under views/ are copies of the hand-off's, made by
+# make release_views.
+[[rebuilt]]
+committed = "views/urbino_fpu.lef"
+built = "build/urbino_fpu/handoff/urbino_fpu.lef"
+
+[[rebuilt]]
+committed = "views/urbino_fpu_ss.lib"
+built = "build/urbino_fpu/handoff/urbino_fpu_ss.lib"
+
+[[rebuilt]]
+committed = "views/urbino_fpu_ff.lib"
+built = "build/urbino_fpu/handoff/urbino_fpu_ff.lib"
+
 # FAULTS IN ERROR INJECTION
 [[fault]]
 patch = "tests/faults/no_divide_injection.patch"
