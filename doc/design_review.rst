@@ -128,3 +128,22 @@ corrected for it. The last column names the bench run (``tb/urbino_fpu_tb.sv``,
      - Divides are counted from the handshake, including the cycle's own, and
        ready falls while two are outstanding.
      - ``divsqrt`` (three divides in a row)
+   * - C1
+     - The routed block of signoff-3 kept 0.3 ps of hold at FF. Global route
+       had repaired hold to 8 ps, detailed routing took up to 11.4 ps from the
+       endpoints that it left near zero, and the ECO after routing can only
+       swap cells.
+     - medium
+     - The last hold repair, after global route, leaves 15 ps, derived in the
+       plan from the loss measured in run hold-1.
+     - hold-1; hold at FF in the clean rebuild signoff-4
+   * - C2
+     - The plan held port registers within 30 ps of the mean clock arrival,
+       but the load and issue registers meet setup only because the tree clocks
+       them 39.8 and 23.9 ps late. Within 30 ps the load port would keep 2.4 ps
+       of its 12.2 ps.
+     - low
+     - The plan derives the spread from the port slacks and holds port
+       registers to the sign-off's 55.6 ps, with the port budgets checked by
+       the sign-off's port timing.
+     - port reports of ``make handoff``; signoff-4

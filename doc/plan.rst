@@ -429,7 +429,8 @@ Implementation choices
   stitched by location into 8 chains from ``scan_in`` on the west to ``scan_out``
   on the east after global placement.
 * One clock tree from the north mid-edge. The macros' clock pins hang on the
-  register tree, and port registers stay within 30 ps of the mean arrival.
+  register tree, and port registers stay within 55.6 ps (5% of the period) of
+  the mean arrival, as derived under Port registers below.
   Because ``rst_n`` reaches nearly every flop, nearly every flop is a port
   register, so the whole tree must stay near its mean. The builder left the
   gated branches up to 40 ps ahead of the free-running registers, so after the
@@ -453,6 +454,67 @@ Implementation choices
   which it cannot rebuild on the routed database (RSZ-0074).
 * ``HOLD_ENTRIES`` is the sizing parameter, 16 planned, with 8 to 24 accepted
   after the first synthesis to come nearest 50,000 placed cells.
+
+Port registers
+--------------
+
+The port budgets count from the mean clock arrival at the registers, so a port
+register that is clocked away from the mean moves its port's slack by the same
+amount. An input register that comes early loses setup, one that comes late
+loses hold, and an output register the other way round. The spread that the
+ports can carry is therefore the slack that each port path keeps with its
+register at its real arrival, and no single figure around the mean.
+
+The port reports of ``make handoff`` on the final database of signoff-3 give
+that slack (setup at SS, hold at FF, in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Budget
+     - Setup slack
+     - Register against the mean
+     - Setup slack at the mean
+   * - ``load_reg``
+     - 610 in
+     - +12.2
+     - +39.8
+     - -27.6
+   * - ``issue_data``
+     - 500 in
+     - +12.4
+     - +23.9
+     - -11.5
+   * - ``flush_thread``
+     - 445 in
+     - +26.0
+     - +29.4
+     - -3.4
+   * - ``residue_error_tag``
+     - 610 out
+     - +225.6
+     - +22.6
+     - +248.2
+   * - ``result_data``
+     - 500 out
+     - +322.0
+     - -1.7
+     - +320.3
+
+The outputs keep more than 200 ps in either direction, so their registers may
+sit anywhere in the tree. The inputs are the other way: the load, issue and
+flush registers meet setup because the tree clocks them late, and they would
+miss at the mean. A limit of 30 ps, which the plan first set, would take 9.8 ps
+of the load port's 12.2 ps, and buys the chip nothing, because its budgets are
+met with the arrivals as built, and the timing models carry them. On the hold
+side, the worst input at FF keeps 5.0 ps (``issue_valid`` to a register-file
+macro 31.4 ps early, an estimate) and every other input more than 6 ps.
+
+So we hold the port registers to the sign-off's 5% of the period (55.6 ps) of
+the mean, and the port budgets themselves to the sign-off's port timing, which
+is checked in both modes at every corner. The tree of signoff-3 keeps its port
+registers within 39.9 ps of the mean at SS and 25.8 ps at FF.
 
 Reference model
 ---------------
