@@ -5,7 +5,8 @@ The plan was reviewed twice before design work by readers who had only the
 requirements and the plan, each working concrete cases through it. Every
 finding below held for the plan as reviewed, and the plan and the interface were
 corrected for it. The last column names the bench run (``tb/urbino_fpu_tb.sv``,
-``+test=NAME``) or the flow run that covers the case.
+``+test=NAME``) or the flow run that covers the case. Rows C1 and C2 came later, from the routed layout,
+and changed the plan's hold margin and port-register limit.
 
 .. list-table::
    :header-rows: 1
