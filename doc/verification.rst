@@ -412,14 +412,41 @@ equivalent. The two ``first`` survivors remain, the injection-offset mutant is
 no longer drawn, and a new one survives in the full draw, which we argue is
 equivalent but have not proved:
 
-* ``has_product & ~a_exp_zero`` stuck at 1 in ``swap`` makes a swap whenever
-  the second factor has a zero exponent field. It differs from the design only
-  when both factors have zero exponent fields, or when the operation has no
-  product. In the first case the other factor is normalized instead, and the
-  normalize amount, the exponent sum and the residue of the multiplicand follow
-  the swap, so the product, its sticky bit and its predicted residue are the
-  same. In the second case the multiplier is zero either way, so the product
-  and its residue are zero.
+* ``has_product & ~a_exp_zero`` stuck at 1 in ``swap`` makes a swap whenever the
+  second factor has a zero exponent field. It differs from the design only when
+  both factors of ``FMUL`` or a fused operation have zero exponent fields, or
+  when the operation has no product and b has a zero exponent field. In the
+  second case the integer conversions do not use the product rows, and the other
+  operations take their result from the special path and are not checked. In the
+  first case b is normalized instead of a. With two nonzero factors the product
+  lies far below the smallest subnormal, so only its sticky bit and its residue
+  reach the result, unless a nonzero addend dominates and the product is not
+  used at all. With one zero factor the product is zero in both, but its Booth
+  rows differ, so the anticipated shift and the position of the result can
+  differ. The result and the outcome of the residue check stay the same, but the
+  predicted residue does not when errors are injected, because the injected
+  offset then enters at another weight. It is still nonzero modulo 15, so the
+  check fails in both. ``FNMADD`` of -0, 0x0008EAE5EA293757 and
+  0xA4C0000000000000 in binary64 with inject bits 6 to 0 set anticipates a shift
+  of 56 in the design and 55 in the mutant, and they predict residues 9 and 14
+  for a result of residue 1. The mutant is therefore not equivalent at the ports
+  of ``fpu_fma``, and a proof has to include the residue compare of
+  ``fpu_result``.
+
+  We have not proved it. A proof needs the product tree to give the exact
+  product of two subnormal factors, at least whether it is zero and its residue
+  modulo 15, and the normalization to give the same result for either
+  anticipated shift. These are facts about the 53-bit multiplier and the 161-bit
+  shifter that a SAT miter does not settle. An ABC ``iprove`` of a combinational
+  miter of the two FMA pipelines, with both factors' zero exponent fields left
+  out except where the addend dominates, ran for 25 minutes without an answer. A
+  side-by-side simulation of the two pipelines over 4.5 million random cycles,
+  biased to zero exponent fields, never showed a different result or flag. In
+  the last 200,000 cycles we also compared the outcome of the residue check,
+  which never differed, while the predicted residue differed in 299 checked
+  results, all with injection on. Neither the miter nor that simulation bench is in the
+  repository, so these figures cannot be rerun from it, and the survivor stays
+  listed as unproved.
 
 Running
 -------
