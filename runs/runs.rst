@@ -188,3 +188,12 @@ track (commit ce556cb).
      - 0
      - 11,255
      - ``signoff-3.rst``
+   * - hold-1
+     - hold slack lost between global route and the extracted layout at FF: up to 11.4 ps in routing, none in the ECO
+     - +5.6
+     - 0.0
+     - +0.3 (FF)
+     - 0
+     - 0
+     - 11,255
+     - ``hold-1.rst``
