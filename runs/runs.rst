@@ -197,3 +197,12 @@ track (commit ce556cb).
      - 0
      - 11,255
      - ``hold-1.rst``
+   * - power-2
+     - power and static drop with the injection workload on the signoff-3 layout: 2.33% SS, 1.58% FF worst (VSS), 50.7 mW SS
+     - +5.6
+     - 0.0
+     - +0.3 (FF)
+     - 0
+     - 0
+     - 11,255
+     - ``power-2.rst``
