@@ -54,18 +54,21 @@ macros' typical-only model are estimates.
 | Residue error after its result | <= 3 cycles | 2 | signoff-2, bench `config`, `workload` |
 | Binary64 divide and square root | <= 36 cycles | 34 | signoff-2, bench `divsqrt` |
 | Sustained throughput with `HOLD_ENTRIES` results waiting | 1 op/cycle | 1.000 | signoff-2, bench `workload` |
+| Error injection on the sustained workload | every injection reported with its tag within the bound; none without injection | 0 missed, all 9 correction points reported, 0 errors without injection (`injections_missed`, `injection_points_missed`, `uninjected_errors`) | `signoff run --only bench` at 7673101, bench `workload` |
 | SLVT share | <= 25% of cells | 1.7% (1,462 of 84,490) | signoff-2, `flow/slvt_share.py` |
 | Starting utilization | 46% | 46.4% with taps at the floorplan; 49.7% placed | signoff-2, `flow/check_floorplan.py` |
 | Outline | 1.5 : 1 | core 184.302 x 122.850 um, 1.500 | frozen |
-| Port registers against the mean clock arrival | plan 30 ps; sign-off 5% (55.6 ps) | 39.9 ps at SS, 25.8 ps at FF (extracted): within sign-off, over the plan at SS | signoff-2, `flow/clock_report.tcl` |
+| Port registers against the mean clock arrival | 5% of the period (55.6 ps), derived in the plan from the port slacks in place of the first plan's 30 ps | 39.9 ps at SS, 25.8 ps at FF (extracted); the plan's derivation was chosen over reshaping the tree, because the load and issue registers need their late clocks | signoff-2, `flow/clock_report.tcl`, port reports of `make handoff` |
 | Routing overflow, signals on M1 to M7 | 0 | 0; detailed route with no marker | `runs/route-5.rst` |
-| IR drop per rail | <= 3% | estimates: 1.15% (8.0 mV) at TT with the workload's activity, fed from the M9 pins; 2.33% at SS and 1.58% at FF on VSS, 1.95% and 1.31% on VDD, with each macro at its model's power plus 1.5 mW | signoff-2, power-1 |
+| IR drop per rail | <= 3% | estimates: 1.15% (8.0 mV) at TT with the workload's activity, fed from the M9 pins; 2.33% at SS and 1.58% at FF on VSS, 1.95% and 1.31% on VDD, with each macro at its model's power plus 1.5 mW, the same with the injection workload | signoff-2, power-1, power-2 |
 | DRC and LVS | clean | clean: DRC on 227 of the 247 windows over 17 draws of the command, LVS by tracing the GDS to the cells' pins | signoff-2, signoff-3 |
 
-Power with the workload's activity is 63.5 mW at TT (signoff-2), 50.8 mW at SS
-and 62.2 mW at FF (power-1), all estimates, of which about 30 mW is the register
-files' typical-only model. `doc/integration.rst` gives the hand-off views and what
-the chip needs to place, power, clock and time the block.
+Power with the workload's activity is 63.5 mW at TT (signoff-2), 50.7 mW at SS
+and 62.0 mW at FF with the injection workload (power-2; 50.8 and 62.2 mW with
+the earlier workload in power-1), all estimates, of which about 30 mW is the
+register files' typical-only model. `make handoff` gathers the hand-off views,
+and `doc/integration.rst` lists them with what the chip needs to place, power,
+clock and time the block.
 
 ## Contents
 
@@ -93,13 +96,19 @@ Python 3, with the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 .ci/run
 ```
 
-This is `make -j3 ci`, three parts side by side: the sign-off checks `lock`, `design`, `bench`, `coverage`
+This is `make -j3 ci`: the sign-off checks `lock`, `design`, `bench`, `coverage`
 (90% of lines and branches, no exclusion) and `mutants`; the host check of the
-arithmetic model; the four-state reset run in Icarus; the flow through
+arithmetic model; the four-state reset run in Icarus; and the flow through
 placement, which stops on an unconstrained endpoint, a constraint that matches
-nothing, an illegal macro or an unconnected supply; `signoff run --early` on
-the placed database; and the floorplan and scan check. Its last run on the CI
-machine, with the parts one after another, took 29 minutes.
+nothing, an illegal macro or an unconnected supply, followed by
+`signoff run --early` on the placed database, the floorplan check and the scan
+shift simulation side by side. Each part prints its start and end. The flow is
+the long pole: in a clean clone of commit e89eb76 with an empty HOME, run here
+beside the block's rebuild, the function checks took 4.5 minutes and the flow
+24 minutes to the stitched database and 4.3 more for the three checks on it,
+which took 6.9 minutes one after another before. The whole run took 28 minutes
+there. The last CI run on the CI machine, with those checks one after another,
+took 20 minutes (1,193 s).
 
 ## Build
 
@@ -129,16 +138,13 @@ SLVT twins on the routed database and moves no wire.
 - Hold at FF keeps 0.3 ps on `fma/aligned_4[33]_reg` to `fma/sum_row_5[83]_reg`.
   The ECO can only swap cells to faster twins, so any hold repair after routing
   needs a rerouting ECO.
-- The free-running registers reach their clock 28.9 ps after the mean at SS,
-  and the port registers stand 39.9 ps from it, inside the sign-off limit of
-  55.6 ps and over the plan's 30 ps.
-- `flow/cts.tcl` names the register files' clock buffers after the nets that
-  they drive, which a netlist cannot hold, and the ECO renames them. The fix
-  belongs in `flow/cts.tcl` at the next rebuild of the tree.
 - The design is about 84,000 cells after synthesis against the planned 50,000,
   with `HOLD_ENTRIES` already at its smallest accepted value; the FMA datapath
   alone is 54,000 cells.
-- Three surviving mutants are argued equivalent in `doc/verification.rst`. One
-  of those arguments rests on reading the RTL, since no proof was finished. The
-  sign-off's RTL-to-netlist comparison rests 4 of 17,132 compare points
-  (`divsqrt.wait_remainder`) on 20,000 random cycles rather than a proof.
+- Three mutants survive. Two are argued equivalent in `doc/verification.rst`.
+  The third, `has_product & ~a_exp_zero` stuck at 1 in the FMA's operand swap,
+  is unproved: it changes the predicted residue under injection but not the
+  outcome of the check in 4.5 million side-by-side cycles, and an ABC proof
+  ran 25 minutes without an answer. The sign-off's RTL-to-netlist comparison
+  rests 4 of 17,132 compare points (`divsqrt.wait_remainder`) on 20,000 random
+  cycles rather than a proof.
