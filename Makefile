@@ -14,7 +14,7 @@ export BUILD RTL ABC_DELAY NUM_THREADS ROUTE_ITERATIONS
 SHELL       = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn scan place stitch dpl repair cts clock_report grt route eco fill final gds views activity ir signoff pictures check clean FORCE
+.PHONY: synth floorplan pdn scan place stitch dpl repair cts clock_report grt route eco fill final gds views activity ir signoff signoff_checks pictures check clean FORCE
 
 OPENROAD = openroad -exit -no_splash -threads $(NUM_THREADS)
 ROUTER   = openroad -exit -no_splash -threads $(ROUTE_THREADS)
@@ -226,9 +226,12 @@ $(HANDOFF)/$(DESIGN)_power_%.rpt: $(BUILD)/reports/ir_%.rpt
 # SIGN-OFF
 # The full run, then the project's own checks on the final layout. Every step runs even
 # after a failure, and the target fails if any did. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv.
+# runs/signoff.csv. The sign-off reads only the released views of the hand-off, so with
+# make -j the hand-off and the drop analysis run beside it.
 SIGNOFF_FLAGS ?=
-signoff: $(BUILD)/final.odb $(BUILD)/final.gds views handoff ir $(BUILD)/reports/final_clock.rpt
+signoff: signoff_checks handoff ir
+signoff_checks: $(BUILD)/final.odb $(BUILD)/final.gds views $(addprefix $(HANDOFF)/,$(RELEASED)) \
+    $(BUILD)/reports/final_clock.rpt
 	failed=""; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || failed="$$failed signoff"; \
 	python3 flow/slvt_share.py $(BUILD)/final.odb || failed="$$failed slvt_share"; \
