@@ -112,22 +112,24 @@ took 20 minutes (1,193 s).
 
 ## Build
 
-`make signoff` rebuilds the block from a clean checkout to GDS and the hand-off
-views, with power and drop reports at SS and FF from the workload run on the
-final netlist (`make ir`), runs `signoff run signoff/urbino_fpu.toml` in full, and then the
-project's own checks on the final layout: the SLVT share, the floorplan check
-(outline, utilization, pin sides, keep-outs, chains), the four-state reset run
-and the scan shift simulation. `make pictures` draws the congestion map of the
-global route and the final layout. Each stage saves its database under
-`build/urbino_fpu`, and a stage runs again only when the content of its
-scripts or inputs changes. Detailed routing runs alone on 12 threads
-(`ROUTE_THREADS`) and stops after a fixed number of iterations
-(`ROUTE_ITERATIONS`). On this machine synthesis to the clock tree took about
-75 minutes, global route 30, detailed route 2 hours (30 GB), the ECO, fill,
-final database, GDS and views 30 minutes, the workload trace and drop
-analysis 25, and the sign-off run 40
-(`runs/route-5.rst`, `runs/power-1.rst`, `runs/signoff-2.rst`). The ECO swaps LVT cells for their
-SLVT twins on the routed database and moves no wire.
+`make -j5 signoff` rebuilds the block from a clean checkout to GDS, runs
+`signoff run signoff/urbino_fpu.toml` in full and then the project's own checks
+on the final layout: the SLVT share, the floorplan check (outline, utilization,
+pin sides, keep-outs, chains), the four-state reset run and the scan shift
+simulation. Beside the sign-off it builds the hand-off views and reports
+(`make handoff`, listed in `doc/integration.rst`) and the power and drop reports
+at SS and FF from the workload run on the final netlist (`make ir`).
+`make release_views` renews the committed abstract and timing models under
+`views/` from the final database, and the sign-off's `rebuilt` check holds them
+to it. `make pictures` draws the congestion map of the global route, the final
+layout and the placement by unit. Each stage saves its database under
+`build/urbino_fpu`, and a stage runs again only when the content of its scripts
+or inputs changes. Detailed routing runs alone on 12 threads (`ROUTE_THREADS`)
+and stops after a fixed number of iterations (`ROUTE_ITERATIONS`). On this
+machine in the clean rebuild, synthesis to the clock tree took 77 minutes,
+global route 100 (an hour of it the hold repair to 15 ps), detailed route about
+2 hours (30 GB), and the sign-off run about 40 minutes. The ECO swaps LVT cells
+for their SLVT twins on the routed database and moves no wire.
 
 ## Open items
 
