@@ -1,8 +1,11 @@
 name,figure,value
 urbino_fpu,bench_divsqrt_latency,34
 urbino_fpu,bench_fma_latency,8
+urbino_fpu,bench_injection_points_missed,0
+urbino_fpu,bench_injections_missed,0
 urbino_fpu,bench_ops_per_cycle,1
 urbino_fpu,bench_residue_report_delay,2
+urbino_fpu,bench_uninjected_errors,0
 urbino_fpu,cell_area_um2,9767.38
 urbino_fpu,core_area_um2,22641.5
 urbino_fpu,die_area_um2,23987.1
