@@ -120,6 +120,13 @@ The sign-off's ``rebuilt`` check compares the committed files with
 ``build/urbino_fpu/handoff`` and fails on any change in the abstract or on a
 Liberty figure more than 1% off.
 
+The figures in these notes come from the final database of signoff-3. The
+clean rebuild of signoff-4 repairs hold to a larger margin before routing and
+moves them little: setup +5.5 ps at SS, hold +30.1 ps at SS and +8.1 ps at FF,
+mean clock arrival 363.0 ps at SS and 212.6 ps at FF, worst port setup slack
++12.5 ps (``load_reg``), and the same drop. ``make handoff`` on that database
+writes its own reports.
+
 Outline and placement
 ---------------------
 

@@ -511,10 +511,14 @@ met with the arrivals as built, and the timing models carry them. On the hold
 side, the worst input at FF keeps 5.0 ps (``issue_valid`` to a register-file
 macro 31.4 ps early, an estimate) and every other input more than 6 ps.
 
+The clean rebuild of signoff-4 gives the same picture: ``load_reg`` keeps
++12.5 ps with its register +39.8 ps late, and ``issue_data`` +16.2 ps at +23.7 ps.
+
 So we hold the port registers to the sign-off's 5% of the period (55.6 ps) of
 the mean, and the port budgets themselves to the sign-off's port timing, which
 is checked in both modes at every corner. The tree of signoff-3 keeps its port
-registers within 39.9 ps of the mean at SS and 25.8 ps at FF.
+registers within 39.9 ps of the mean at SS and 25.8 ps at FF, and that of
+signoff-4 within 40.1 ps and 26.2 ps.
 
 Reference model
 ---------------

@@ -206,3 +206,12 @@ track (commit ce556cb).
      - 0
      - 11,255
      - ``power-2.rst``
+   * - signoff-4
+     - clean rebuild at d3936b2 with the 15 ps hold margin, sign-off at cbd0c10: SIGNOFF FAIL on ``record`` only (three new injection figures), own checks pass
+     - +5.5
+     - 0.0
+     - +8.1 (FF)
+     - 0
+     - 0
+     - 11,444
+     - ``signoff-4.rst``
