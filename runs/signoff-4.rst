@@ -7,7 +7,7 @@ in two places: the clock-tree stage names each register-file clock buffer
 ``<net>_buffer`` as it makes it, so the ECO renames nothing, and the global-route
 stage repairs hold to 15 ps instead of 8 ps (run hold-1). Every stage ran at the
 Makefile's pinned thread counts (8, detailed route 12). ``make views`` built
-the physical stages at d3936b2, and ``make -j4 signoff`` then ran at commit
+the physical stages at d3936b2, and ``make -j5 signoff`` then ran at commit
 cbd0c10, which adds the injection workload, the hand-off target and the released
 views and changes no stage's inputs before the activity trace, so make redid
 nothing before it. The sign-off run and the own checks ran from a second
@@ -27,7 +27,7 @@ The tree stage gave the same timing as in signoff-3 (setup +0.7 ps at SS,
 hold +20.9 ps SS and +5.7 ps FF with placement parasitics). Global route then
 differs by the margin::
 
-   hold-1 flow:  Inserted 138 hold buffers.   ff setup 199.3 ps, hold 5.1 ps   11,255 um2
+   signoff-3:    Inserted 138 hold buffers.   ff setup 199.3 ps, hold 5.1 ps   11,255 um2
    this run:     Inserted 2697 hold buffers.  ff setup 199.3 ps, hold 9.7 ps   11,444 um2
                  ss setup -0.2 ps, tns -0.3 ps, hold 33.3 ps (was -0.1, -0.1, 19.3)
 

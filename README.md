@@ -11,17 +11,21 @@ slow corner (SS, 0.63 V, 100 C), and the chip places eight copies.
 
 ![Placed layout](runs/layout.png)
 
-The picture shows the cells of the final database of run route-5, after fill,
+The picture shows the cells of the final database of the clean rebuild (run signoff-4), after fill,
 with the six register-file macros on the west side.
 
-**Status: signed off.** `make signoff` at commit c6be347 gave `SIGNOFF PASS`
-in both modes at SS, TT and FF, and the project's own checks passed (run
-signoff-3, `runs/signoff-3.rst`). `signoff run --release` on the same database
-passed too. The design is about 84,000 placed cells,
-well above the planned 50,000 with `HOLD_ENTRIES` at its smallest accepted
-value of 8. Power, IR drop and the timing of paths at the register files rest
-on the macros' typical-only model and are estimates. The sign-off DRC checks a
-draw of the die's windows, and 17 draws reached 227 of its 247 windows.
+**Status: VERDICT5** The block was rebuilt from an empty build folder with
+the current flow (run signoff-4, `runs/signoff-4.rst`): every sign-off check
+passed except `record`, which failed only because the three injection figures
+were new to `runs/signoff.csv`, and the project's own checks passed. After the
+figures were recorded, the full sign-off run on the same database gave
+SIGNOFF5 (run signoff-5, `runs/signoff-5.rst`). The design is 87,077 placed
+cells, well above the planned 50,000 with `HOLD_ENTRIES` at its smallest
+accepted value of 8. Power, IR drop and the timing of paths at the register
+files rest on the macros' typical-only model and are estimates. Release 1.0,
+which needs `signoff run --release` on the database of a clean rebuild, has not
+been made. The sign-off DRC checks a draw of the die's windows, and 28 draws
+reached 235 of its 247 windows.
 
 ## RTL freeze
 
@@ -41,34 +45,33 @@ and the hold queue forms both threads' head data ahead of the completion inputs
 
 ## Targets
 
-Measured figures come from the full sign-off run ``signoff-2`` (``runs/signoff-2.rst``),
-which ``signoff-3`` repeated with the same figures, unless the run column names another. Figures that rest on the register-file
-macros' typical-only model are estimates.
+Measured figures come from the clean rebuild's sign-off run signoff-4
+(`runs/signoff-4.rst`) unless the run column names another. Figures that rest
+on the register-file macros' typical-only model are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 900 MHz, setup WNS >= 0 at SS | +5.6 ps (functional mode, SS, extracted, 5% OCV, 35 ps uncertainty); shift mode +7,244 ps | signoff-2 |
-| Hold | met at SS and FF | +20.4 ps at SS, +0.3 ps at FF, in both modes | signoff-2 |
-| FMA latency, issue to east port | <= 8 cycles | 8 | signoff-2, bench `workload` |
-| Forwarding from the final stage and the hold queue | no added cycle | dependents at distance 7 and 8 pass | signoff-2, bench `forward` |
-| Residue error after its result | <= 3 cycles | 2 | signoff-2, bench `config`, `workload` |
-| Binary64 divide and square root | <= 36 cycles | 34 | signoff-2, bench `divsqrt` |
-| Sustained throughput with `HOLD_ENTRIES` results waiting | 1 op/cycle | 1.000 | signoff-2, bench `workload` |
-| Error injection on the sustained workload | every injection reported with its tag within the bound; none without injection | 0 missed, all 9 correction points reported, 0 errors without injection (`injections_missed`, `injection_points_missed`, `uninjected_errors`) | `signoff run --only bench` at 7673101, bench `workload` |
-| SLVT share | <= 25% of cells | 1.7% (1,462 of 84,490) | signoff-2, `flow/slvt_share.py` |
-| Starting utilization | 46% | 46.4% with taps at the floorplan; 49.7% placed | signoff-2, `flow/check_floorplan.py` |
+| Clock | 900 MHz, setup WNS >= 0 at SS | +5.5 ps (functional mode, SS, extracted, 5% OCV, 35 ps uncertainty); shift mode +7,223 ps | signoff-4 |
+| Hold | met at SS and FF | +30.1 ps at SS, +8.1 ps at FF, in both modes (signoff-2: +20.4 and +0.3 ps, before the 15 ps repair margin) | signoff-4 |
+| FMA latency, issue to east port | <= 8 cycles | 8 | signoff-4, bench `workload` |
+| Forwarding from the final stage and the hold queue | no added cycle | dependents at distance 7 and 8 pass | signoff-4, bench `forward` |
+| Residue error after its result | <= 3 cycles | 2 | signoff-4, bench `config`, `workload` |
+| Binary64 divide and square root | <= 36 cycles | 34 | signoff-4, bench `divsqrt` |
+| Sustained throughput with `HOLD_ENTRIES` results waiting | 1 op/cycle | 1.000 | signoff-4, bench `workload` |
+| Error injection on the sustained workload | every injection reported with its tag within the bound; none without injection | 0 missed, all 9 correction points reported, 0 errors without injection (`injections_missed`, `injection_points_missed`, `uninjected_errors`) | signoff-4, bench `workload` |
+| SLVT share | <= 25% of cells | 1.6% (1,409 of 87,077) | signoff-4, `flow/slvt_share.py` |
+| Starting utilization | 46% | 46.4% with taps at the floorplan; 51% placed | signoff-4, `flow/check_floorplan.py` |
 | Outline | 1.5 : 1 | core 184.302 x 122.850 um, 1.500 | frozen |
-| Port registers against the mean clock arrival | 5% of the period (55.6 ps), derived in the plan from the port slacks in place of the first plan's 30 ps | 39.9 ps at SS, 25.8 ps at FF (extracted); the plan's derivation was chosen over reshaping the tree, because the load and issue registers need their late clocks | signoff-2, `flow/clock_report.tcl`, port reports of `make handoff` |
-| Routing overflow, signals on M1 to M7 | 0 | 0; detailed route with no marker | `runs/route-5.rst` |
-| IR drop per rail | <= 3% | estimates: 1.15% (8.0 mV) at TT with the workload's activity, fed from the M9 pins; 2.33% at SS and 1.58% at FF on VSS, 1.95% and 1.31% on VDD, with each macro at its model's power plus 1.5 mW, the same with the injection workload | signoff-2, power-1, power-2 |
-| DRC and LVS | clean | clean: DRC on 227 of the 247 windows over 17 draws of the command, LVS by tracing the GDS to the cells' pins | signoff-2, signoff-3 |
+| Port registers against the mean clock arrival | 5% of the period (55.6 ps), derived in the plan from the port slacks in place of the first plan's 30 ps | 40.1 ps at SS, 26.2 ps at FF (extracted); the plan's derivation was chosen over reshaping the tree, because the load and issue registers need their late clocks | signoff-4, port reports of `make handoff` |
+| Routing overflow, signals on M1 to M7 | 0 | 0; detailed route with no marker | signoff-4 |
+| IR drop per rail | <= 3% | estimates: 1.15% (8.0 mV) at TT with the workload's activity, fed from the M9 pins; 2.33% at SS and 1.58% at FF on VSS, 1.95% and 1.31% on VDD (`make ir`), with each macro at its model's power plus 1.5 mW | signoff-4 |
+| DRC and LVS | clean | clean: DRC on 235 of the 247 windows over 28 draws of the command (seed 0 on the rebuilt GDS, seeds 1 to 27 on signoff-3's), LVS by tracing the GDS to the cells' pins | signoff-4, signoff-3 |
 
-Power with the workload's activity is 63.5 mW at TT (signoff-2), 50.7 mW at SS
-and 62.0 mW at FF with the injection workload (power-2; 50.8 and 62.2 mW with
-the earlier workload in power-1), all estimates, of which about 30 mW is the
-register files' typical-only model. `make handoff` gathers the hand-off views,
-and `doc/integration.rst` lists them with what the chip needs to place, power,
-clock and time the block.
+Power with the workload's activity is 63.6 mW at TT (sign-off), 50.9 mW at SS
+and 62.4 mW at FF (`make ir`) in signoff-4, all estimates, of which about
+30 mW is the register files' typical-only model. `make handoff` gathers the
+hand-off views, and `doc/integration.rst` lists them with what the chip needs
+to place, power, clock and time the block.
 
 ## Contents
 
@@ -134,13 +137,14 @@ for their SLVT twins on the routed database and moves no wire.
 ## Open items
 
 - The sign-off DRC checks 50 of the die's 247 windows in each run, drawn with a
-  weight towards signal wire. 17 draws (`--seed` 0 to 16) reached 227 windows,
-  all with no judged marker (`runs/signoff-3.rst`). The other 20 windows, 14 of
-  them in the two columns over the register-file macros, have had no DRC.
-- Hold at FF keeps 0.3 ps on `fma/aligned_4[33]_reg` to `fma/sum_row_5[83]_reg`.
-  The ECO can only swap cells to faster twins, so any hold repair after routing
-  needs a rerouting ECO.
-- The design is about 84,000 cells after synthesis against the planned 50,000,
+  weight towards signal wire. 28 draws (`--seed` 0 to 27) reached 235 windows,
+  all with no judged marker (`runs/signoff-3.rst`, `runs/signoff-4.rst`). The
+  other 12 windows all lie over the register-file macros (x 0 to 9.9 um and
+  29.8 to 39.7 um) and have had no DRC. The draws stopped two draws after the
+  last new window, short of the ten that would end them.
+- Release 1.0 is not made: it needs `signoff run --release` on the database of
+  a clean rebuild, which has not been run.
+- The design is 84,211 cells after synthesis and 87,077 placed against the planned 50,000,
   with `HOLD_ENTRIES` already at its smallest accepted value; the FMA datapath
   alone is 54,000 cells.
 - Three mutants survive. Two are argued equivalent in `doc/verification.rst`.
