@@ -215,3 +215,12 @@ track (commit ce556cb).
      - 0
      - 11,444
      - ``signoff-4.rst``
+   * - signoff-5
+     - full sign-off run on the signoff-4 database at 98d6c58, after recording the injection figures: SIGNOFF PASS, 31 passed
+     - +5.5
+     - 0.0
+     - +8.1 (FF)
+     - 0
+     - 0
+     - 11,444
+     - ``signoff-5.rst``

@@ -14,12 +14,12 @@ slow corner (SS, 0.63 V, 100 C), and the chip places eight copies.
 The picture shows the cells of the final database of the clean rebuild (run signoff-4), after fill,
 with the six register-file macros on the west side.
 
-**Status: VERDICT5** The block was rebuilt from an empty build folder with
+**Status: signed off.** The block was rebuilt from an empty build folder with
 the current flow (run signoff-4, `runs/signoff-4.rst`): every sign-off check
 passed except `record`, which failed only because the three injection figures
 were new to `runs/signoff.csv`, and the project's own checks passed. After the
 figures were recorded, the full sign-off run on the same database gave
-SIGNOFF5 (run signoff-5, `runs/signoff-5.rst`). The design is 87,077 placed
+`SIGNOFF PASS` with 31 checks passing (run signoff-5, `runs/signoff-5.rst`). The design is 87,077 placed
 cells, well above the planned 50,000 with `HOLD_ENTRIES` at its smallest
 accepted value of 8. Power, IR drop and the timing of paths at the register
 files rest on the macros' typical-only model and are estimates. Release 1.0,
