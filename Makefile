@@ -46,7 +46,7 @@ $(eval $(call stamp,cts,flow/cts.tcl $(SETUP)))
 $(eval $(call stamp,clock_report,flow/clock_report.tcl $(SETUP)))
 $(eval $(call stamp,grt,flow/grt.tcl $(SETUP)))
 $(eval $(call stamp,route,flow/route.tcl $(SETUP),ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)))
-$(eval $(call stamp,eco,flow/eco.tcl flow/eco_apply.tcl $(SETUP),ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)))
+$(eval $(call stamp,eco,flow/eco_extract.tcl flow/eco_electrical.tcl flow/eco.tcl flow/eco_apply.tcl $(SETUP),ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)))
 $(eval $(call stamp,fill,flow/fill.tcl $(SETUP)))
 $(eval $(call stamp,final,flow/final.tcl $(SETUP)))
 $(eval $(call stamp,gds,$(PLATFORM)/KLayout/asap7.lyt,GDS_ALLOW_EMPTY=$(GDS_ALLOW_EMPTY)))
@@ -105,9 +105,13 @@ route: $(BUILD)/10_route.odb
 $(BUILD)/10_route.odb: $(BUILD)/9_grt.odb $(BUILD)/stamps/route
 	$(ROUTER) flow/route.tcl $(LOG)
 
+# The ECO first repairs slew on the extracted routed wires, rerouting only the nets that
+# it touches, and then swaps cells to SLVT for setup without moving a wire.
 eco: $(BUILD)/10_eco.odb
 $(BUILD)/10_eco.odb: $(BUILD)/10_route.odb $(BUILD)/stamps/eco
-	$(ROUTER) flow/eco.tcl $(LOG)
+	$(OPENROAD) flow/eco_extract.tcl $(LOG)
+	$(ROUTER) flow/eco_electrical.tcl 2>&1 | tee -a $(LOGS)/10_eco.log
+	$(ROUTER) flow/eco.tcl 2>&1 | tee -a $(LOGS)/10_eco.log
 	$(OPENROAD) flow/eco_apply.tcl 2>&1 | tee -a $(LOGS)/10_eco.log
 	python3 flow/slvt_share.py $@
 

@@ -1,5 +1,5 @@
 set build $::env(BUILD)
-read_db $build/10_route.odb
+read_db $build/10_eco_route.odb
 source flow/setup.tcl
 source $platform/setRC.tcl
 set ::clock_tree_built 1
@@ -11,9 +11,9 @@ set block [ord::get_db_block]
 # ASAP7 has one set of extraction rules, so both corners read the same SPEF.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/10_route.spef
+write_spef $build/10_eco_route.spef
 foreach corner {ss ff} {
-  read_spef -corner $corner $build/10_route.spef
+  read_spef -corner $corner $build/10_eco_route.spef
 }
 
 proc slack_summary {} {

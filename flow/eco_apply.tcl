@@ -1,5 +1,5 @@
 set build $::env(BUILD)
-read_db $build/10_route.odb
+read_db $build/10_eco_route.odb
 source flow/setup.tcl
 
 # CHANGES
