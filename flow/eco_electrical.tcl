@@ -74,6 +74,11 @@ foreach net $nets {
 }
 puts "eco: [llength $nets] nets routed again"
 global_route -end_incremental -resistance_aware
+
+# The router of an ECO session computes access only for the pins that it finds new, and
+# stopped with DRT-1231 on an untouched flop's pin when it ripped up that pin's net. A
+# full pin access on the routed database first finds access for every cell pin.
+pin_access
 detailed_route -output_drc $build/reports/10_eco_route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 
 if {![design_is_routed]} {
