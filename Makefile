@@ -106,11 +106,15 @@ $(BUILD)/10_route.odb: $(BUILD)/9_grt.odb $(BUILD)/stamps/route
 	$(ROUTER) flow/route.tcl $(LOG)
 
 # The ECO first repairs slew on the extracted routed wires, rerouting only the nets that
-# it touches, and then swaps cells to SLVT for setup without moving a wire.
+# it touches, and then swaps cells to SLVT for setup without moving a wire. Where the
+# reroute stops, the routed database goes on unrepaired, so that the views are still
+# built and the sign-off reports the slew.
 eco: $(BUILD)/10_eco.odb
 $(BUILD)/10_eco.odb: $(BUILD)/10_route.odb $(BUILD)/stamps/eco
 	$(OPENROAD) flow/eco_extract.tcl $(LOG)
-	$(ROUTER) flow/eco_electrical.tcl 2>&1 | tee -a $(LOGS)/10_eco.log
+	$(ROUTER) flow/eco_electrical.tcl 2>&1 | tee -a $(LOGS)/10_eco.log || { \
+	  echo 'eco: slew repair stopped, the routed database is kept without it' | tee -a $(LOGS)/10_eco.log; \
+	  cp $(BUILD)/10_route.odb $(BUILD)/10_eco_route.odb; }
 	$(ROUTER) flow/eco.tcl 2>&1 | tee -a $(LOGS)/10_eco.log
 	$(OPENROAD) flow/eco_apply.tcl 2>&1 | tee -a $(LOGS)/10_eco.log
 	python3 flow/slvt_share.py $@

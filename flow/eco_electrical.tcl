@@ -40,6 +40,10 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $changed] cells added or resized by design repair"
+if {[llength $changed] == 0} {
+  write_db $build/10_eco_route.odb
+  return
+}
 
 # LEGALIZATION
 # Only the added and resized cells may move, so every other cell is locked while
