@@ -399,6 +399,12 @@ Known limits
   pins without extracting devices.
 * One set of ASAP7 RC rules serves both corners, so the SS and FF parasitics
   are the same.
-* The sign-off DRC checks a draw of the die's 10 um windows. Seventeen draws
-  reached 227 of the 247 windows, with no marker in a judged rule
-  (``runs/signoff-3.rst``).
+* The sign-off DRC checks a draw of the die's 10 um windows. Twenty-eight
+  draws on the GDS of signoff-3 and signoff-4 reached 235 of the 247 windows,
+  with no marker in a judged rule (``runs/signoff-3.rst``,
+  ``runs/signoff-4.rst``). The 12 never drawn lie over the register-file
+  macros.
+* The committed timing models come from the database of signoff-4. A rebuild
+  on another machine (signoff-6) placed other hold buffers in global route,
+  and its models differ by up to 32 ps on port arcs, so the models must be
+  renewed with ``make release_views`` after each rebuild.

@@ -442,6 +442,13 @@ Implementation choices
   to 11.4 ps from the FF endpoints that it left under 10 ps, most of them scan
   inputs fed straight from the previous flop, and the legalization after the
   repair took up to 2.8 ps. The sum, rounded up, is 15 ps.
+* Slew is repaired again on the extracted routed wires before the setup swaps
+  (``flow/eco_electrical.tcl``), because global route estimated one long
+  hold-queue net at 189 ps of slew that came out at 400 ps once routed
+  (run signoff-6). Design repair buffers such a net, only the added cells move,
+  and only their nets are routed again. On that database the router of this
+  step stopped with DRT-1231, and the step is then left out, so the sign-off
+  reports the slew.
 * Setup left after detailed routing is repaired on the routed database by
   swapping LVT cells on the failing paths for their SLVT twins, which have the
   same outline and pins, so no wire changes (``flow/eco.tcl``). A cell is

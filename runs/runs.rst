@@ -224,3 +224,12 @@ track (commit ce556cb).
      - 0
      - 11,444
      - ``signoff-5.rst``
+   * - signoff-6
+     - clean rebuild at b9877ba on a second machine, ``make -j5 signoff`` and ``--release``: SIGNOFF FAIL on ``electrical`` (27 pins of one net at 0.40 ns slew) and ``rebuilt`` (timing models moved with the hold buffers); own checks and all six faults pass
+     - +5.3
+     - 0.0
+     - +7.2 (FF)
+     - 0
+     - 0
+     - 11,447
+     - ``signoff-6.rst``

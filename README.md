@@ -11,21 +11,23 @@ slow corner (SS, 0.63 V, 100 C), and the chip places eight copies.
 
 ![Placed layout](runs/layout.png)
 
-The picture shows the cells of the final database of the clean rebuild (run signoff-4), after fill,
-with the six register-file macros on the west side.
+The picture shows the cells of the final database of the clean rebuild
+signoff-6, after fill, with the six register-file macros on the west side.
 
-**Status: signed off.** The block was rebuilt from an empty build folder with
-the current flow (run signoff-4, `runs/signoff-4.rst`): every sign-off check
-passed except `record`, which failed only because the three injection figures
-were new to `runs/signoff.csv`, and the project's own checks passed. After the
-figures were recorded, the full sign-off run on the same database gave
-`SIGNOFF PASS` with 31 checks passing (run signoff-5, `runs/signoff-5.rst`). The design is 87,077 placed
-cells, well above the planned 50,000 with `HOLD_ENTRIES` at its smallest
-accepted value of 8. Power, IR drop and the timing of paths at the register
-files rest on the macros' typical-only model and are estimates. Release 1.0,
-which needs `signoff run --release` on the database of a clean rebuild, has not
-been made. The sign-off DRC checks a draw of the die's windows, and 28 draws
-reached 235 of its 247 windows.
+**Status: not signed off; release 1.0 is not made.** The first clean rebuild
+gave `SIGNOFF PASS` (runs signoff-4 and signoff-5, commit 98d6c58). A second
+clean rebuild from an empty build folder on another machine, at commit b9877ba,
+gave `SIGNOFF FAIL` on two checks (run signoff-6, `runs/signoff-6.rst`). The
+`electrical` check finds 27 pins of one hold-queue net at 0.40 ns of slew
+against 0.32 ns. The `rebuilt` check finds that the committed timing models no
+longer match the database, because global route's hold repair came out
+differently on that machine. Every other check passed, `signoff run --release`
+on the same database failed on the same two and passed all six planted faults,
+and the project's own checks passed. Both items stand in `signoff/pending`. The
+design is 87,114 placed cells, well above the planned 50,000 with
+`HOLD_ENTRIES` at its smallest accepted value of 8. Power, IR drop and the
+timing of paths at the register files rest on the macros' typical-only model
+and are estimates.
 
 ## RTL freeze
 
@@ -45,33 +47,51 @@ and the hold queue forms both threads' head data ahead of the completion inputs
 
 ## Targets
 
-Measured figures come from the clean rebuild's sign-off run signoff-4
-(`runs/signoff-4.rst`) unless the run column names another. Figures that rest
-on the register-file macros' typical-only model are estimates.
+Measured figures come from the sign-off run of the clean rebuild signoff-6
+(`runs/signoff-6.rst`) unless the run column names another. Figures that rest on
+the register-file macros' typical-only model are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 900 MHz, setup WNS >= 0 at SS | +5.5 ps (functional mode, SS, extracted, 5% OCV, 35 ps uncertainty); shift mode +7,223 ps | signoff-4 |
-| Hold | met at SS and FF | +30.1 ps at SS, +8.1 ps at FF, in both modes (signoff-2: +20.4 and +0.3 ps, before the 15 ps repair margin) | signoff-4 |
-| FMA latency, issue to east port | <= 8 cycles | 8 | signoff-4, bench `workload` |
-| Forwarding from the final stage and the hold queue | no added cycle | dependents at distance 7 and 8 pass | signoff-4, bench `forward` |
-| Residue error after its result | <= 3 cycles | 2 | signoff-4, bench `config`, `workload` |
-| Binary64 divide and square root | <= 36 cycles | 34 | signoff-4, bench `divsqrt` |
-| Sustained throughput with `HOLD_ENTRIES` results waiting | 1 op/cycle | 1.000 | signoff-4, bench `workload` |
-| Error injection on the sustained workload | every injection reported with its tag within the bound; none without injection | 0 missed, all 9 correction points reported, 0 errors without injection (`injections_missed`, `injection_points_missed`, `uninjected_errors`) | signoff-4, bench `workload` |
-| SLVT share | <= 25% of cells | 1.6% (1,409 of 87,077) | signoff-4, `flow/slvt_share.py` |
-| Starting utilization | 46% | 46.4% with taps at the floorplan; 51% placed | signoff-4, `flow/check_floorplan.py` |
+| Clock | 900 MHz, setup WNS >= 0 at SS | +5.3 ps (functional mode, SS, extracted, 5% OCV, 35 ps uncertainty); shift mode +7,224 ps | signoff-6 |
+| Hold | met at SS and FF | +29.0 ps at SS, +7.2 ps at FF, in both modes | signoff-6 |
+| FMA latency, issue to east port | <= 8 cycles | 8 | signoff-6, bench `workload` |
+| Forwarding from the final stage and the hold queue | no added cycle | dependents at distance 7 and 8 pass | signoff-6, bench `forward` |
+| Residue error after its result | <= 3 cycles | 2 | signoff-6, bench `config`, `workload` |
+| Binary64 divide and square root | <= 36 cycles | 34 | signoff-6, bench `divsqrt` |
+| Sustained throughput with `HOLD_ENTRIES` results waiting | 1 op/cycle | 1.000 | signoff-6, bench `workload` |
+| Error injection on the sustained workload | every injection reported with its tag within the bound; none without injection | 0 missed, all 9 correction points reported, 0 errors without injection (`injections_missed`, `injection_points_missed`, `uninjected_errors`) | signoff-6, bench `workload` |
+| SLVT share | <= 25% of cells | 1.7% (1,519 of 87,114) | signoff-6, `flow/slvt_share.py` |
+| Starting utilization | 46% | 46.4% with taps at the floorplan; 51% placed | signoff-6, `flow/check_floorplan.py` |
 | Outline | 1.5 : 1 | core 184.302 x 122.850 um, 1.500 | frozen |
-| Port registers against the mean clock arrival | 5% of the period (55.6 ps), derived in the plan from the port slacks in place of the first plan's 30 ps | 40.1 ps at SS, 26.2 ps at FF (extracted); the plan's derivation was chosen over reshaping the tree, because the load and issue registers need their late clocks | signoff-4, port reports of `make handoff` |
-| Routing overflow, signals on M1 to M7 | 0 | 0; detailed route with no marker | signoff-4 |
-| IR drop per rail | <= 3% | estimates: 1.15% (8.0 mV) at TT with the workload's activity, fed from the M9 pins; 2.33% at SS and 1.58% at FF on VSS, 1.95% and 1.31% on VDD (`make ir`), with each macro at its model's power plus 1.5 mW | signoff-4 |
-| DRC and LVS | clean | clean: DRC on 235 of the 247 windows over 28 draws of the command (seed 0 on the rebuilt GDS, seeds 1 to 27 on signoff-3's), LVS by tracing the GDS to the cells' pins | signoff-4, signoff-3 |
+| Port registers against the mean clock arrival | 5% of the period (55.6 ps), derived in the plan from the port slacks in place of the first plan's 30 ps | 41.1 ps at SS, 26.6 ps at FF (extracted); the plan's derivation was chosen over reshaping the tree, because the load and issue registers need their late clocks | signoff-6, clock report of `make handoff` |
+| Slew at every pin (sign-off `electrical`) | 0.32 ns | not met: 27 pins of one net at up to 0.400 ns at SS, 26 at TT and FF; none in signoff-4 | signoff-6 |
+| Routing overflow, signals on M1 to M7 | 0 | 0; detailed route with no marker | signoff-6 |
+| IR drop per rail | <= 3% | estimates: 1.15% (8.0 mV) at TT with the workload's activity, fed from the M9 pins; 2.33% at SS and 1.58% at FF on VSS, 1.95% and 1.31% on VDD (`make ir`), with each macro at its model's power plus 1.5 mW | signoff-6 |
+| DRC and LVS | clean | clean: DRC on the 50 windows that each run draws (seed 0) and LVS by tracing the GDS to the cells' pins; draws on the GDS of signoff-3 and signoff-4 reached 235 of the 247 windows | signoff-6, signoff-3, signoff-4 |
 
 Power with the workload's activity is 63.6 mW at TT (sign-off), 50.9 mW at SS
-and 62.4 mW at FF (`make ir`) in signoff-4, all estimates, of which about
+and 62.5 mW at FF (`make ir`) in signoff-6, all estimates, of which about
 30 mW is the register files' typical-only model. `make handoff` gathers the
 hand-off views, and `doc/integration.rst` lists them with what the chip needs
 to place, power, clock and time the block.
+
+## Release 1.0
+
+Release 1.0 is the commit on which one `make signoff` from an empty build
+folder gives `SIGNOFF PASS` with every locked goal and the project's own checks
+pass, and `signoff run --release` passes on the same database. It is not made.
+The last clean rebuild (signoff-6) misses it on slew and on the committed
+timing models, and everything else passed there, the release run's planted
+faults included.
+
+The ECO now repairs slew on the extracted routed wires before it swaps cells
+for setup (commits 973fb82 and 2421c7f). On the signoff-6 database it buffers
+the one net, but the router of the ECO stopped twice with DRT-1231 on an
+untouched flop's scan-enable pin, so `make eco` does not complete on that
+database. After the slew is repaired, `make release_views` renews the timing
+models, and the release needs one more `make signoff` and `--release` on the
+same database.
 
 ## Contents
 
@@ -128,23 +148,35 @@ to it. `make pictures` draws the congestion map of the global route, the final
 layout and the placement by unit. Each stage saves its database under
 `build/urbino_fpu`, and a stage runs again only when the content of its scripts
 or inputs changes. Detailed routing runs alone on 12 threads (`ROUTE_THREADS`)
-and stops after a fixed number of iterations (`ROUTE_ITERATIONS`). On this
-machine in the clean rebuild, synthesis to the clock tree took 77 minutes,
-global route 100 (an hour of it the hold repair to 15 ps), detailed route about
-2 hours (30 GB), and the sign-off run about 40 minutes. The ECO swaps LVT cells
-for their SLVT twins on the routed database and moves no wire.
+and stops after a fixed number of iterations (`ROUTE_ITERATIONS`). In the clean
+rebuild of signoff-6 on a 15-core machine, the whole `make -j5 signoff` took
+186 minutes: synthesis to the clock tree 38, global route 49 (most of it the
+hold repair to 15 ps), detailed route 59 (32 GB at its peak), and the sign-off
+run with the hand-off and drop analysis beside it 26. The first machine took
+about twice as long. The ECO first repairs slew on the extracted routed wires
+and routes again only the nets that it touches, which reruns the detailed
+router over the whole die, and on the signoff-6 database that router stopped
+with DRT-1231 (see "Release 1.0"). It then swaps LVT cells for their SLVT twins
+on paths short of 5 ps of setup, which moves no wire.
 
 ## Open items
 
+- Slew and the committed timing models miss in signoff-6, as "Release 1.0"
+  says, and release 1.0 is not made.
 - The sign-off DRC checks 50 of the die's 247 windows in each run, drawn with a
   weight towards signal wire. 28 draws (`--seed` 0 to 27) reached 235 windows,
   all with no judged marker (`runs/signoff-3.rst`, `runs/signoff-4.rst`). The
   other 12 windows all lie over the register-file macros (x 0 to 9.9 um and
   29.8 to 39.7 um) and have had no DRC. The draws stopped two draws after the
-  last new window, short of the ten that would end them.
-- Release 1.0 is not made: it needs `signoff run --release` on the database of
-  a clean rebuild, which has not been run.
-- The design is 84,211 cells after synthesis and 87,077 placed against the planned 50,000,
+  last new window, short of the ten that would end them. The GDS of signoff-6 had
+  only the draw of seed 0, in each of its two runs.
+- The committed timing models under `views/` hold only for the machine that
+  built them. Global route's hold repair came out differently on a second
+  machine (2,632 buffers against 2,697 from the same clock-tree database), and
+  the models then differed by up to 32 ps on port arcs (`runs/signoff-6.rst`).
+  After a rebuild on another machine, `make release_views` must renew them
+  before the sign-off.
+- The design is 84,211 cells after synthesis and 87,114 placed against the planned 50,000,
   with `HOLD_ENTRIES` already at its smallest accepted value; the FMA datapath
   alone is 54,000 cells.
 - Three mutants survive. Two are argued equivalent in `doc/verification.rst`.
