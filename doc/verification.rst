@@ -530,7 +530,8 @@ Each of these checks but ``model/check_host.py`` also has a ``[[fault]]`` in
 with a script or patch from ``tests/faults/``: ``rst_n`` moved to the east
 edge, cells swapped to SLVT up to 26%, the ``SE`` pin of one scan flop tied
 low, and ``config_q`` left without reset. The scan fault takes about eight
-minutes and is planted only at a release.
+minutes and is planted only at a release. The release run of signoff-6
+caught every planted fault, this one included (6 of 6).
 
 Icarus reads ``$isunknown`` of a concatenation as true in some cycles where no
 bit is unknown, so the four-state bench compares the reduction XOR with ``'x``
