@@ -86,9 +86,14 @@ Open
 ----
 
 * Slew on the one net: 27 pins at up to 0.400 ns (limit 0.32 ns), in
-  ``signoff/pending``. Next steps are to destroy the wires of the flop that
-  DRT-1231 names as well, as other ECOs needed, or to bound the net's length
-  or fanout in the repair before detailed routing.
+  ``signoff/pending``. A third try, run by hand from a copy of the script on
+  the same routed database, also destroyed the wires of the four signal nets
+  of the flop that DRT-1231 names. Its router then ended with no marker
+  (407, 256, 250, 10, 0 markers over five iterations, 24 minutes on 12
+  threads, 28 minutes for the whole step). The database of that try was not
+  taken further, so its slew, timing and sign-off are not known. The flow does
+  not yet do this by itself, because it cannot know the pin before the router
+  names it.
 * Timing models: renewed with ``make release_views`` once the database is
   final, in ``signoff/pending`` until then.
 * DRC on this GDS is the draw of seed 0 in each of the two runs.
