@@ -86,7 +86,7 @@ Open
 ----
 
 * Slew on the one net: 27 pins at up to 0.400 ns (limit 0.32 ns), in
-  ``signoff/pending``. A third try, run by hand from a copy of the script on
+  ``signoff/pending``. A third try, run outside the flow from a copy of the script on
   the same routed database, also destroyed the wires of the four signal nets
   of the flop that DRT-1231 names. Its router then ended with no marker
   (407, 256, 250, 10, 0 markers over five iterations, 24 minutes on 12
