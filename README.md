@@ -88,7 +88,7 @@ faults included.
 The ECO now repairs slew on the extracted routed wires before it swaps cells
 for setup (commits 973fb82 and 2421c7f). On the signoff-6 database it buffers
 the one net, but the router of the ECO stopped twice with DRT-1231 on an
-untouched flop's scan-enable pin, so `make eco` does not complete on that
+untouched flop's scan-enable pin, so the slew repair does not complete on that
 database. A try outside the flow that also rerouted that flop's nets ended with no
 marker, but was not taken on to sign-off. After the slew is repaired, `make release_views` renews the timing
 models, and the release needs one more `make signoff` and `--release` on the
