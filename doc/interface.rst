@@ -292,7 +292,8 @@ Opcodes
 
 A binary32 operand is the low 32 bits of its register, and the upper 32 bits are
 ignored. A binary32 result is returned in the low 32 bits with the upper 32 bits
-zero. Compare results and ``CFGW`` results are 64-bit integers. ``rm`` is ignored by
+zero. Compare, ``FCVTFI`` and ``CFGW`` results are 64-bit integers in both formats.
+``rm`` is ignored by
 compares, ``FCVTF`` to binary64, configuration operations and reserved opcodes.
 
 Rounding modes
@@ -414,7 +415,8 @@ have been applied, R is loaded with 1 exactly when all three hold:
 
 An operation is allocated in the hold queue from the end of its issue cycle
 until the end of the cycle that completes or discards it. A divide is
-outstanding from the end of its issue cycle until the end of cycle D - 1, or
+outstanding from the end of its issue cycle until the end of cycle D - 1, and
+the R loaded at that edge no longer counts it. A discarded divide is outstanding
 until the end of the cycle that discards it. The third rule keeps the result bus
 free for a divide's result: no operation is issued in cycle D - 8.
 
@@ -451,10 +453,12 @@ Loads and completions
   allocated in the hold queue. If that operation has put its result on the bus
   in an earlier cycle, it is completed: its result is written to its ``rd`` at
   the end of the cycle, if the opcode writes ``rd``, and its slot is freed.
-  Otherwise the completion is ignored. The core completes an operation no
+  Otherwise, and when the thread has no operation allocated, the completion is
+  ignored. The core completes an operation no
   earlier than the cycle after its result.
 * When a load and a completion write the same register in the same cycle, the
-  load's value stands.
+  load's value stands. A completion in the cycle of a load to the same register,
+  or before it, must be of an operation older than the load.
 * The core presents a load to a register only after every older operation of
   that thread has completed. Uncompleted results therefore always stand over
   load data when operands are read.
@@ -468,7 +472,9 @@ the divide engine, and the operation issued in cycle F if it is of that thread.
 A completion in cycle F is applied before the flush. The result on the bus in
 cycle F stands, but no result of a discarded operation appears from cycle F + 1
 on. Operations of the other thread are not touched. A discarded ``CFGW`` that has
-not reached the end of its cycle 1 writes nothing.
+not reached the end of its cycle 1 writes nothing. The write of a ``CFGW``
+discarded after its cycle 1 stands, so the core issues ``CFGW`` only where no later
+flush can discard it.
 
 Configuration
 -------------
@@ -495,8 +501,9 @@ unless a reset acts on that edge.
 ``CFGR`` reads them in its cycle 1 and returns them in ``result_data`` [10:0],
 upper bits zero. Every operation
 issued after a ``CFGW`` uses the new ``inject`` and ``check_en`` throughout, and every
-operation issued before it the old ones, whichever cycle a point is passed in. ``gate_en``
-is not visible at the ports.
+operation issued before it the old ones, whichever cycle a point is passed in. An
+operation issued in the cycle that discards a ``CFGW`` uses the old ``inject`` and
+``check_en``. ``gate_en`` has no effect at the ports apart from its value in ``CFGR``.
 
 Residue checking
 ----------------
@@ -591,7 +598,8 @@ Where requests meet
    * - Case
      - Outcome
    * - Load and completion to one register in one cycle
-     - the load's value stands
+     - the load's value stands, and the completed operation must be older than the
+       load
    * - Load in cycle L, read by an operation issued in cycle L
      - the read returns the loaded value
    * - Load in cycle L, read issued in cycle L - 1
@@ -610,7 +618,8 @@ Where requests meet
      - it waits in the divide wait register
    * - A third divide while two are outstanding
      - ``issue_ready`` is low until one of them leaves
-   * - A completion for a thread whose oldest operation has no result yet
+   * - A completion for a thread whose oldest operation has no result yet, or
+       that has no operation allocated
      - ignored
    * - ``CFGW`` while operations are in flight
      - operations issued before it keep the old configuration

@@ -4,8 +4,9 @@ Urbino-FPU implementation plan
 Urbino-FPU is the binary floating-point unit of one core of an eight-core
 processor. It executes binary64 and binary32 arithmetic at 900 MHz, keeps the
 floating-point registers of the core's two threads in six two-port SRAM macros,
-holds every result until the core completes or flushes it, and checks every
-arithmetic result with modulo-15 residues. We harden it flat on ASAP7 as one
+holds every result until the core completes or flushes it, and checks the finite
+results of add, subtract, multiply, fused multiply-add, divide and square root
+with modulo-15 residues. We harden it flat on ASAP7 as one
 level, ``urbino_fpu``, and the chip places eight copies of it. What the unit does
 at its ports is specified in the interface note (``interface.rst``); this note
 covers how it is built, and derives its sizes and margins.
@@ -54,8 +55,9 @@ the block needs no reset synchronizer, and every flop can be an ASAP7 scan flop,
 none of which has an asynchronous reset. ``issue_ready`` is ANDed with ``rst_n``
 at the port, and the load, completion and flush inputs are qualified with it, so
 no transfer is accepted in a reset cycle. We budget 300 ps of input delay for
-``rst_n``, which leaves about 700 ps for the AND and the output delay of 500 ps
-is then met from the register side alone.
+``rst_n``, which leaves about 276 ps for the AND and its wires
+(1,111 ps less 300, 500 and 35 ps), because the path from ``rst_n`` to
+``issue_ready`` carries both port delays.
 
 Pipeline
 --------

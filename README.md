@@ -2,8 +2,9 @@
 
 Urbino-FPU is the binary floating-point unit of one core of an eight-core
 processor: binary64 and binary32 add, subtract, multiply, fused multiply-add,
-compare, convert, divide and square root in five rounding modes, with every
-arithmetic result checked by modulo-15 residues. It keeps the two threads'
+compare, convert, divide and square root in five rounding modes, with the finite
+results of add, subtract, multiply, fused multiply-add, divide and square root
+checked by modulo-15 residues. It keeps the two threads'
 floating-point registers in six 64x64 two-port register-file macros, holds each
 result until the core completes or flushes it, and forwards results to dependent
 operations with no added cycle. It is hardened flat on ASAP7 at 900 MHz at the
@@ -59,7 +60,7 @@ the register-file macros' typical-only model are estimates.
 | Forwarding from the final stage and the hold queue | no added cycle | dependents at distance 7 and 8 pass | signoff-6, bench `forward` |
 | Residue error after its result | <= 3 cycles | 2 | signoff-6, bench `config`, `workload` |
 | Binary64 divide and square root | <= 36 cycles | 34 | signoff-6, bench `divsqrt` |
-| Sustained throughput with `HOLD_ENTRIES` results waiting | 1 op/cycle | 1.000 | signoff-6, bench `workload` |
+| Sustained throughput with `HOLD_ENTRIES` results waiting (FMA-class stream; each divide or square root costs one issue cycle, D - 8) | 1 op/cycle | 1.000 | signoff-6, bench `workload` |
 | Error injection on the sustained workload | every injection reported with its tag within the bound; none without injection | 0 missed, all 9 correction points reported, 0 errors without injection (`injections_missed`, `injection_points_missed`, `uninjected_errors`) | signoff-6, bench `workload` |
 | SLVT share | <= 25% of cells | 1.7% (1,519 of 87,114) | signoff-6, `flow/slvt_share.py` |
 | Starting utilization | 46% | 46.4% with taps at the floorplan; 51% placed | signoff-6, `flow/check_floorplan.py` |
