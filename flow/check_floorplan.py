@@ -6,9 +6,9 @@ import tomllib
 
 import odb
 
-DIE = (188.622, 127.17)             # frozen outline, um
+DIE = (188.622, 125.748)            # frozen outline, um
 UTILIZATION = (45.0, 47.5)
-ASPECT = (1.45, 1.55)
+ASPECT = (3, 2)                     # die width to height
 CHANNEL = (18.0, 22.0)
 HALO = 2.0
 CHAINS = 8
@@ -83,8 +83,8 @@ plan_core = floorplan.getCoreArea()
 area = sum(i.getMaster().getWidth() * i.getMaster().getHeight() for i in floorplan.getInsts())
 utilization = 100.0 * area / plan_core.area()
 check(UTILIZATION[0] <= utilization <= UTILIZATION[1], f"utilization at floorplan {utilization:.1f}%")
-aspect = core.dx() / core.dy()
-check(ASPECT[0] <= aspect <= ASPECT[1], f"core {core.dx() / dbu:.2f} x {core.dy() / dbu:.2f} um, aspect {aspect:.3f}")
+check(die.dx() * ASPECT[1] == die.dy() * ASPECT[0],
+      f"die {die.dx() / dbu:.3f} x {die.dy() / dbu:.3f} um, aspect {die.dx() / die.dy():.4f}, exactly {ASPECT[0]}:{ASPECT[1]}")
 check(round(die.dx() / dbu, 3) == DIE[0] and round(die.dy() / dbu, 3) == DIE[1],
       f"die {die.dx() / dbu:.3f} x {die.dy() / dbu:.3f} um, frozen outline {DIE[0]} x {DIE[1]} um")
 corners = lambda r: (r.xMin(), r.yMin(), r.xMax(), r.yMax())
