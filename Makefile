@@ -46,7 +46,7 @@ $(eval $(call stamp,cts,flow/cts.tcl $(SETUP)))
 $(eval $(call stamp,clock_report,flow/clock_report.tcl $(SETUP)))
 $(eval $(call stamp,grt,flow/grt.tcl $(SETUP)))
 $(eval $(call stamp,route,flow/route.tcl $(SETUP),ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)))
-$(eval $(call stamp,eco,flow/eco_extract.tcl flow/eco_electrical.tcl flow/eco.tcl flow/eco_apply.tcl $(SETUP),ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)))
+$(eval $(call stamp,eco,flow/eco_extract.tcl flow/eco_electrical.sh flow/eco_electrical.tcl flow/eco.tcl flow/eco_apply.tcl $(SETUP),ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)))
 $(eval $(call stamp,fill,flow/fill.tcl $(SETUP)))
 $(eval $(call stamp,final,flow/final.tcl $(SETUP)))
 $(eval $(call stamp,gds,$(PLATFORM)/KLayout/asap7.lyt,GDS_ALLOW_EMPTY=$(GDS_ALLOW_EMPTY)))
@@ -107,12 +107,12 @@ $(BUILD)/10_route.odb: $(BUILD)/9_grt.odb $(BUILD)/stamps/route
 
 # The ECO first repairs slew on the extracted routed wires, rerouting only the nets that
 # it touches, and then swaps cells to SLVT for setup without moving a wire. Where the
-# reroute stops, the routed database goes on unrepaired, so that the views are still
-# built and the sign-off reports the slew.
+# reroute stops in every try, the routed database goes on unrepaired, so that the views
+# are still built and the sign-off reports the slew.
 eco: $(BUILD)/10_eco.odb
 $(BUILD)/10_eco.odb: $(BUILD)/10_route.odb $(BUILD)/stamps/eco
 	$(OPENROAD) flow/eco_extract.tcl $(LOG)
-	$(ROUTER) flow/eco_electrical.tcl 2>&1 | tee -a $(LOGS)/10_eco.log || { \
+	bash flow/eco_electrical.sh $(ROUTER) 2>&1 | tee -a $(LOGS)/10_eco.log || { \
 	  echo 'eco: slew repair stopped, the routed database is kept without it' | tee -a $(LOGS)/10_eco.log; \
 	  cp $(BUILD)/10_route.odb $(BUILD)/10_eco_route.odb; }
 	$(ROUTER) flow/eco.tcl 2>&1 | tee -a $(LOGS)/10_eco.log
@@ -244,6 +244,7 @@ signoff_checks: $(BUILD)/final.odb $(BUILD)/final.gds views $(addprefix $(HANDOF
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || failed="$$failed signoff"; \
 	python3 flow/slvt_share.py $(BUILD)/final.odb || failed="$$failed slvt_share"; \
 	$(ODB_PY) flow/check_floorplan.py $(BUILD)/2_floorplan.odb $(BUILD)/final.odb || failed="$$failed check_floorplan"; \
+	DATABASE=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef $(OPENROAD) flow/check_scan_enable.tcl || failed="$$failed scan_enable"; \
 	sh tests/xprop/run.sh || failed="$$failed xprop"; \
 	sh tests/scan/run.sh $(BUILD)/final.odb || failed="$$failed scan"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
@@ -265,6 +266,7 @@ $(BUILD)/reports/final_units.png: $(BUILD)/final.odb flow/unit_png.py
 # CHECKS
 check: $(BUILD)/6_stitch.odb
 	$(ODB_PY) flow/check_floorplan.py $(BUILD)/2_floorplan.odb $<
+	DATABASE=$< $(OPENROAD) flow/check_scan_enable.tcl
 
 clean:
 	rm -rf $(BUILD)

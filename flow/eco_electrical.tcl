@@ -71,6 +71,27 @@ foreach inst $changed {
     }
   }
 }
+
+# Cells that an earlier try of this ECO stopped on get their nets rerouted as well.
+set reroute {}
+if {[info exists ::env(ECO_REROUTE)]} {
+  set reroute [regexp -all -inline {\S+} $::env(ECO_REROUTE)]
+}
+foreach name $reroute {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "no instance $name to reroute"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && $net ni $nets} {
+      lappend nets $net
+    }
+  }
+}
 foreach net $nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
