@@ -12,10 +12,6 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 
-# MODE
-# Scan shift holds every flop on its scan input and every clock gate open.
-set_case_analysis 1 [get_ports scan_en]
-
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_inputs]
@@ -25,6 +21,9 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # SCAN
+# scan_en has no case analysis here. It falls after the last shift edge and rises after
+# the capture edge of every pattern, so its paths to the SE pins and the clock-gate test
+# enables are timed with the scan budget.
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -max 2500 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
