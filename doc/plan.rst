@@ -221,8 +221,10 @@ logic on the east. Data flows west to east. The core was sized at synthesis for
 a starting utilization of 46%, and is fixed since RTL freeze. With
 ``HOLD_ENTRIES`` at 8, the frozen RTL synthesizes to 10,431 um2 of cells and
 macros, so the core needs 10,431 / 0.46 = 22,676 um2, which at 1.5 : 1 in whole
-rows and sites is 184.302 x 122.850 um. With a 2.16 um margin the die is
-188.622 x 127.170 um. That is 40% more area than the first estimate of
+rows and sites is 184.302 x 122.850 um. The core corner sits 2.16 um in from
+the west and south edges, where rows and M4 tracks meet, and the die is 2.16 um
+wider than the core on the east and 1.5 times as wide as tall, which leaves
+0.738 um on the north edge. The die is therefore 188.622 x 125.748 um. That is 40% more area than the first estimate of
 156 x 104 um, because the design came out at about 84,000 cells rather than
 50,000.
 
