@@ -89,8 +89,8 @@ max = 3
 
 # FROZEN OUTLINE
 [[goal]]
-figure = "die_area_um2"             # 188.622 x 127.170 um, fixed at RTL freeze
-max = 23987.1
+figure = "die_area_um2"             # 188.622 x 125.748 um, 1.5 : 1, inside the area frozen with the RTL
+max = 23718.9
 
 # ERROR INJECTION ON THE SUSTAINED WORKLOAD
 [[goal]]
