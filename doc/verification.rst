@@ -156,8 +156,7 @@ register-read rules also call a register that has not been written since reset
 unknown. ``reset`` reads registers loaded before a reset and expects their load
 values, as the reset description gives.
 
-A few stimulus cases have no outcome in the interface note, and the model
-refuses them so that no run depends on a guess:
+The model refuses a few stimulus cases, so no run contains them:
 
 * a flush of a ``CFGW`` in its cycle 1, and a reset in the cycle in which a
   ``CFGW`` writes,
