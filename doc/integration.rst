@@ -94,15 +94,16 @@ reports.
 Each timing model and each timing report comes from a session that loads only
 its own corner, so that a fast figure never carries a slow delay. The timing
 reports read ``final.odb`` and ``final.spef`` with the project's SDC of the
-mode, as the sign-off does, and their figures are the sign-off's. Setup is
-+5.6 ps at SS in functional mode and +7,244 ps in scan shift, and hold is
-+0.3 ps at FF in both.
+mode, as the sign-off does, and their figures are the sign-off's. In signoff-7,
+setup is +5.2 ps at SS in functional mode and +5,621.9 ps in scan shift, where
+``scan_en`` has the worst path, and hold is +7.5 ps at FF in both.
 
 The kit's clock gates time their clock arc only under a condition on the two
-enables, which OpenSTA takes as false while ``scan_en`` is held at 1. The
-hand-off sessions read the sequential libraries without that condition, as the
-sign-off does. A chip that times scan shift with the stock libraries must do the
-same, or every gated register of the block goes untimed.
+enables, which OpenSTA takes as false when ``scan_en`` is held at 1 by case
+analysis. The hand-off sessions read the sequential libraries without that
+condition, as the sign-off does. A chip that holds ``scan_en`` at 1 when it times
+scan shift with the stock libraries must do the same, or every gated register of
+the block goes untimed.
 
 The two SDC files are written by the timer from the project's SDC, with both
 corners loaded. Each input and output delay names the register that stands for
@@ -130,7 +131,8 @@ writes its own reports.
 Outline and placement
 ---------------------
 
-The die is 188.622 x 127.170 um (23,987 um2) and is fixed. The LEF has its
+The die is 188.622 x 125.748 um (23,719 um2), 1.5 times as wide as tall, and is
+fixed. The LEF has its
 origin at the lower-left corner. The block is drawn for placement in R0, with
 the west edge towards the issue unit and the east edge towards completion and
 store logic. Signal pins sit at the die edge, one layer to an edge:
@@ -353,10 +355,18 @@ of clock gates, which are clocked about 90 ps ahead of the mean at SS, and
 their slack (+84.3 and +63.0 ps) already counts that.
 
 In scan shift the functional ports keep these budgets and ``scan_in`` and
-``scan_out`` get 2,500 ps. At the 10 ns period every port has more than 7 ns of
-setup slack, and the hold figures are those of the table. ``scan_en`` is a
-constant in both modes and has no timed path, and neither has ``issue_data[11]``,
-which no logic reads.
+``scan_out`` get 2,500 ps. At the 10 ns period each of these ports has more than 7 ns of
+setup slack, and the hold figures are those of the table. ``issue_data[11]``,
+which no logic reads, has no timed path.
+
+``scan_en`` is held at 0 in functional mode. In scan shift it has no case
+analysis, because it falls after the last shift edge and rises after the capture
+edge of every pattern. Its paths to the SE pins of the scan flops and to the test
+enables of the clock gates are then timed with the scan budget of 2,500 ps, from
+the mean clock arrival like every other input, and the chip must deliver it within
+that budget. In signoff-7 its worst setup slack is +5,621.9 ps at SS and
++6,164.1 ps at FF, and its worst hold slack +38.3 ps at SS and +21.2 ps at FF,
+over all 5,424 endpoints.
 
 Scan
 ----
@@ -385,8 +395,8 @@ of each chain:
      - as shifted in
 
 The clock gates open while ``scan_en`` is high. The timing models are of
-functional mode only, so the chip times scan shift on the netlist and SPEF
-with ``urbino_fpu.shift.sdc``.
+functional mode only, so the chip times scan shift and the transitions of
+``scan_en`` on the netlist and SPEF with ``urbino_fpu.shift.sdc``.
 
 Known limits
 ------------
@@ -404,7 +414,7 @@ Known limits
   with no marker in a judged rule (``runs/signoff-3.rst``,
   ``runs/signoff-4.rst``). The 12 never drawn lie over the register-file
   macros.
-* The committed timing models come from the database of signoff-4. A rebuild
+* The committed timing models come from the database of signoff-7. A rebuild
   on another machine (signoff-6) placed other hold buffers in global route,
-  and its models differ by up to 32 ps on port arcs, so the models must be
+  and its models differed by up to 32 ps on port arcs, so the models must be
   renewed with ``make release_views`` after each rebuild.

@@ -42,13 +42,17 @@ There is one clock, ``clk``, which enters at the middle of the north edge.
    * - scan shift
      - ``constraints/urbino_fpu.shift.sdc``
      - 10 ns (100 MHz)
-     - 1 by case analysis
+     - timed, 2,500 ps input delay
 
 Uncertainty is 35 ps for setup and 10 ps for hold in both modes. Setup is
 closed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% derates on cells and
 nets, early and late. The register-file macros have only a typical timing view,
 so they are derated by 10%, and every figure that rests on their timing is an
 estimate.
+
+In scan shift ``scan_en`` is not held at 1, because it falls after the last shift
+edge and rises after the capture edge of every pattern. Its paths to the SE pins
+and the clock-gate test enables are timed like those of ``scan_in``.
 
 ``rst_n`` is synchronous and active low. The core drives it from a register, so
 the block needs no reset synchronizer, and every flop can be an ASAP7 scan flop,
