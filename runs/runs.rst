@@ -12,7 +12,9 @@ The RTL and the outline are frozen from commit ``ad75b20`` on (RTL of 19d40bb): 
 188.622 x 127.170 um (23,987 um2), core 184.302 x 122.850 um. Runs before it
 used the core of 183.49 x 122.31 um sized from the earlier synthesis. From
 route-5 on, the macro rows are 30.24 um apart, with every macro pin on an M4
-track (commit ce556cb).
+track (commit ce556cb). From signoff-7 on, the die is 188.622 x 125.748 um
+(23,719 um2), 1.5 times as wide as tall, with the same core at the same place
+(commit be2c652).
 
 .. list-table::
    :header-rows: 1
@@ -233,3 +235,12 @@ track (commit ce556cb).
      - 0
      - 11,447
      - ``signoff-6.rst``
+   * - signoff-7
+     - clean rebuild at 1f08e7c with the 1.5 : 1 die and ``scan_en`` timed in shift, sign-off at 41358fb and ``--release``: SIGNOFF PASS, 30 passed, release run passed, own checks pass
+     - +5.2
+     - 0.0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 11,431
+     - ``signoff-7.rst``
