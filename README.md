@@ -119,9 +119,9 @@ nothing, an illegal macro or an unconnected supply, followed by
 `signoff run --early` on the placed database, the floorplan check and the scan
 shift simulation side by side, with the check that the shift constraints time
 `scan_en`. Each part prints its start and end. The flow is the long pole. In a
-clean clone of commit 1f08e7c with an empty HOME, run here beside the block's
-rebuild, the whole run took 20 minutes, and the last CI run on the CI machine
-took 17 minutes (1,042 s).
+clean clone of commit c89c531 with an empty HOME, on a 15-core machine with
+nothing else running, the whole run took 9 minutes, and the last CI run on the
+CI machine took 17 minutes (1,042 s).
 
 ## Build
 
